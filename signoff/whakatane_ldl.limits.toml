@@ -61,3 +61,9 @@ load_ff = 10
 figure = "step_cycle_margin"       # reference problem: 6,400 serial cycles plus 6,600 of update work at eight lanes
 value = "6400 + 52800 / bench_lanes - bench_step_cycles"
 min = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 3,538.08 x 2,358.72 um, the 3:2 rectangle at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8345400
