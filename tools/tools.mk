@@ -14,6 +14,9 @@ SYNTHESIZE = SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC='$(SYNTH_SD
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 RUN_STAGE = laypnr -threads 4 -no_init -no_splash -exit -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
+# The routing stage sources this for the router's own repair on extracted wires
+export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
 # EQUIVALENCE
 comma := ,
 space := $(subst ,, )
