@@ -94,10 +94,11 @@ $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/chains.txt &: $(PNR_DIR
 # CLOCK TREE, ROUTING AND GDS
 # =============================================================================
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
@@ -108,13 +109,21 @@ $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.stamp
 	$(call RUN_STAGE,cts)
 
 $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/4_cts.stamp flow/route.tcl
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/4_cts.stamp flow/route.tcl $(ROUTED_REPAIR)
 
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.stamp
 	$(call RUN_STAGE,route)
 
-$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/5_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_route.stamp flow/final.tcl
+# The ECO stage times the routed database on extracted wires and repairs what is left. With
+# nothing to repair it saves the database unchanged.
+$(PNR_DIR)/5_eco.stamp: $(PNR_DIR)/5_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_route.stamp flow/eco.tcl
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.stamp
+	$(call RUN_STAGE,eco)
+
+$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/5_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_eco.stamp flow/final.tcl
 
 $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/6_final.stamp
 	$(call RUN_STAGE,final)

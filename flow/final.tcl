@@ -8,7 +8,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $liberty_file
   }
 }
-read_db $::env(PNR_DIR)/5_route.odb
+read_db $::env(PNR_DIR)/5_eco.odb
 apply_wire_estimates
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -160,15 +160,11 @@ detailed_route \
 # REPAIR ON EXTRACTED WIRES
 # Hold at the fast corner loses most of its margin from global routes to extraction, so the
 # routed design is repaired again on extracted wires, with the same margins.
-# The test inputs stay free through it, so that shift paths keep their hold repair
+# The test inputs stay free through it, so that shift paths keep their hold repair. The
+# repair command is the router's own, not OpenROAD's, so it is sourced from the tools folder.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 unset_case_analysis $test_inputs
-repair_routed_timing \
-  -setup_margin $setup_margin(detailed_route) \
-  -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -design_args [list -cap_margin $electrical_margin -slew_margin $electrical_margin] \
-  -route_args [list -droute_time_limit 1200]
+source $::env(ROUTED_REPAIR)
 report_corners "extracted, test inputs free"
 set_case_analysis 0 $test_inputs
 report_corners extracted
@@ -195,5 +191,5 @@ write_def $reports.def
 # TIMING AS ROUTED
 # The last router pass moves some wires again, so the stage's own figure is taken after it, once
 # the database is saved
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -for_timing
 report_corners extracted
