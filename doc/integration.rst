@@ -93,12 +93,38 @@ that has only ``add_pdn_connect`` between TopMetal2 and TopMetal1 and no straps 
 IR drop
 -------
 
-The block's own share of static IR drop is 3% of the supply on each rail (plan, section Power
-grid). The drop in the chip's grid, its TopVia2 and its bumps comes on top of it. The sign-off
-run measured 0.07% (0.9 mV) at 119.6 mW with the workload's activity, but with the supply fed
-at every TopMetal1 strap over its whole length. The real feed points are the crossings with the
-chip's TopMetal2 straps, so the figure is weak. Once the chip's TopMetal2 pitch is known, the
-block's drop must be computed again with its sources at those crossings.
+The specification allows 3% of static drop on each rail, counted from the chip's supply to the
+cells. The chip's grid and the block's grid share it, since their drops add. The plan (section
+Power grid) gives the block 1% below the landings of the chip's grid and leaves 2% to the
+chip's TopMetal2 grid, its TopVia2 and its supply path.
+
+The block's figure holds only for the chip grid that the plan assumes, so that grid is an
+integration requirement:
+
+* TopMetal2 straps run east to west over the whole block, at least 10 um wide, one VDD and one
+  VSS strap every 200 um, VDD at y = 80 + 200k um and VSS at y = 180 + 200k um in the block's
+  coordinates, fed from both sides of the block.
+* Each chip strap is joined with TopVia2 to every TopMetal1 strap of its own net that it
+  crosses (348 VDD and 319 VSS landings of 6 x 6 um).
+* A chip grid with other positions or a coarser pitch needs the block's drop computed again
+  with its own landings as sources. Between two landings 200 um apart a TopMetal1 strap drops
+  only about 26 uV, so a moderate change moves the figure little.
+
+Sign-off feeds the grid at exactly these landings, given as ``power.sources`` in the sign-off
+configuration, with the activity of the workload run. The full sign-off run ``signoff_lead``
+(layout of commit 236f80f) gave 0.813 mV (0.068%) on VDD and 0.782 mV (0.065%) on VSS at
+119 mW, far within the block's 1%.
+
+Density
+-------
+
+The kit's density rules apply to the chip after its fill, so the block's sign-off leaves them
+out. The block's GDS comes filled (``flow/fill.py``), since the abstract blocks Metal1 to
+TopMetal1 over the die and the chip's fill cannot reach inside it. In the last sign-off run with
+the density rules (``signoff_lead``, layout of commit 236f80f) every rule of Activ and Metal1 to
+TopMetal1 passed, over the die and in every 800 um window. The block draws nothing on
+TopMetal2, so the chip's grid and fill must bring TopMetal2 over the block to the kit's global
+minimum of 25%. The fill is not in the SPEF.
 
 Keep-out and routing over the block
 -----------------------------------

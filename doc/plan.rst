@@ -1,11 +1,22 @@
 Whakatane-LDL design plan
 =========================
 
-Whakatane-LDL is one flat block on IHP SG13G2 with two clocks, 14 SRAMs and about 105,000
-cells at eight lanes (estimate). It factors the KKT matrix right-looking, column by column.
+Whakatane-LDL is one flat block on IHP SG13G2 with two clocks, 14 SRAMs and four update lanes
+(``LANES`` = 4). It synthesizes to 148,653 cells, and scan, the clock tree and repair bring the
+placed block to about 189,000. It factors the KKT matrix right-looking, column by column.
 Each column is hosted by one lane, which keeps the column's accumulators from its load until
 its own pivot. A pivot broadcasts its column to all lanes, and every lane updates the columns
 it hosts. Ports, packets and arithmetic are given in the interface specification.
+
+The requirements planned about 105,000 cells at eight lanes and expected four lanes to take
+about a third off. Trial synthesis gave 196,523 cells at eight lanes and 148,653 at four, so
+four is the accepted lane count nearest the planned size (section Values fixed by later runs).
+Four lanes take only a quarter off (24%), because the lanes' storage does not shrink with their
+number. The accumulator files hold 256 entries in all at any lane count, 32 a lane at eight
+lanes and 64 at four, and these files were most of a lane's area. A lane synthesized alone had
+18,700 cells at eight lanes (run record First synthesis), which leaves about 47,000 cells for
+the rest of the block. At four lanes the same rest leaves about 25,000 cells a lane. Only the
+multiply-add, its operand registers and the issue control go with the lane count.
 
 Reference problem
 -----------------
@@ -319,7 +330,7 @@ area sets the core width. It carries the broadcasts, the pivot inbound path, the
 loads and template writes of ``assembly`` and control, about 450 nets (estimate). A 600 um
 channel has about 1,400 free vertical tracks on Metal2 and Metal4 (estimate). At a lane count
 other than eight, lanes also reach banks of the other band, which adds crossbar nets to the
-channel. The floorplan script therefore counts the channel's tracks against the nets that
+channel. The placement stage therefore counts the channel's tracks against the nets that
 cross it, and the row arrangement is settled after the first cell count.
 
 Band heights follow each band's synthesized area, so that neither band exceeds about 70%
@@ -361,6 +372,12 @@ every cell, since the rows hold the rest of Activ. Fill keeps at least 1 um, or 
 space, from the keep-out and from the die's edge, where the chip's own shapes may come. Metal1
 to Metal4 get no fill over the SRAMs. TopMetal2 is left to the chip, which must bring it to its
 own 25% minimum.
+
+The density rules are rules of the whole chip after its fill, and sign-off does not judge them
+on the block. We still deliver the block's GDS filled, because the abstract blocks Metal1 to
+TopMetal1 over the whole die, so the chip's fill cannot reach inside the block. With our fill
+the block met every density rule of Activ and Metal1 to TopMetal1, over the die and in every
+window, in the last sign-off run that checked them (``signoff_lead``).
 
 Clock tree
 ----------
@@ -410,8 +427,8 @@ Values fixed by later runs
 
 * ``LANES`` is the value in the accepted range whose synthesized cell count comes nearest the
   planned 105,000. Eight lanes gave 196,523 cells and four gave 148,653, so ``LANES`` is 4.
-  The accumulator file keeps 256 entries in total at any lane count, so four lanes take a
-  quarter off rather than half. At four lanes the step of the reference problem takes 9,185
+  The accumulator files keep 256 entries in total at any lane count, so four lanes take a
+  quarter off rather than a third (see the introduction). At four lanes the step of the reference problem takes 9,185
   cycles against 19,600 in the testbench (8,793 against 13,000 at eight lanes).
 * The outline follows from the cell area of the first placement at that lane count, by the
   outline rule in Floorplan. It is fixed at RTL freeze (below).
@@ -445,5 +462,5 @@ Core area less the keep-out    8.134 mm2
 Utilization before the tree    62.4% (cells 3.175 mm2, macros 1.900 mm2)
 =============================  ==========================================
 
-The floorplan script sets these values, and ``scripts/check_floorplan.py`` fails on any other
-die.
+The block's layout settings (``flow/block/settings.tcl``) set these values, and
+``scripts/check_floorplan.py`` fails on any other die.
