@@ -19,6 +19,8 @@ include tools/tools.mk
 
 TECH_DIR := build/tech
 export TECH_SETUP := $(TECH_DIR)/setup.tcl
+export BLOCK_DIR := flow/block
+BLOCK_SETTINGS := $(BLOCK_DIR)/settings.tcl
 
 tech: $(TECH_SETUP)
 
@@ -27,10 +29,10 @@ tech: $(TECH_SETUP)
 TECH_CHECK := $(if $(MAKE_RESTARTS),,FORCE)
 
 $(TECH_DIR)/inputs.stamp: $(TECH_CHECK)
-	@$(PYTHON) flow/stamp.py $@ flow/tech/make_setup.py $(DESIGN) $(patsubst %,@%,$(wildcard $(TECH_DIR)/kit_files.txt))
+	@$(PYTHON) flow/stamp.py $@ flow/tech/make_setup.py $(DESIGN) $(BLOCK_SETTINGS) $(patsubst %,@%,$(wildcard $(TECH_DIR)/kit_files.txt))
 
 $(TECH_SETUP) $(TECH_DIR)/setup.mk &: $(TECH_DIR)/inputs.stamp
-	$(PYTHON) flow/tech/make_setup.py --design $(DESIGN) --out $(TECH_DIR)
+	$(PYTHON) flow/tech/make_setup.py --design $(DESIGN) --settings $(BLOCK_SETTINGS) --out $(TECH_DIR)
 
 include $(TECH_DIR)/setup.mk
 
@@ -72,20 +74,21 @@ place: $(PNR_DIR)/3_place.odb
 
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(TECH_SETUP) \
-	  @$(TECH_DIR)/kit_files.txt --text '$(LAYOUT_VERSION)'
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(BLOCK_DIR)/floorplan.tcl \
+	  $(BLOCK_SETTINGS) $(TECH_SETUP) @$(TECH_DIR)/kit_files.txt --text '$(LAYOUT_VERSION)' --text 'top $(TOP)'
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.stamp
-	$(call RUN_STAGE,floorplan)
+	TOP=$(TOP) $(call RUN_STAGE,floorplan)
 
 $(PNR_DIR)/2_pdn.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/1_floorplan.stamp flow/pdn.tcl
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/1_floorplan.stamp flow/pdn.tcl $(BLOCK_DIR)/pdn.tcl
 
 $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/2_pdn.stamp
 	$(call RUN_STAGE,pdn)
 
 $(PNR_DIR)/3_place.stamp: $(PNR_DIR)/2_pdn.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/2_pdn.stamp flow/place.tcl flow/scan_stitch.tcl $(SDC) /opt/signoff/sdc.tcl
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/2_pdn.stamp flow/place.tcl flow/scan_stitch.tcl $(BLOCK_DIR)/bands.tcl \
+	  $(SDC) /opt/signoff/sdc.tcl
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/chains.txt &: $(PNR_DIR)/3_place.stamp
 	$(call RUN_STAGE,place)

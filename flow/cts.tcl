@@ -3,6 +3,7 @@ set_thread_count 4
 # DESIGN
 # Both corners stay loaded, so setup is repaired at the slow one and hold at the fast one
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach liberty_file $liberty($corner) {
@@ -48,7 +49,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
     continue
   }
-  set from_port [expr {[lsearch -exact {core_clk fabric_clk} [$net getName]] >= 0}]
+  set from_port [expr {[lsearch -exact $clock_ports [$net getName]] >= 0}]
   set from_gate 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match "*slgcp*" [[[$iterm getInst] getMaster] getName]]} {
@@ -255,7 +256,7 @@ report_corners tree
 # Macro reads against writes
 # These two sets of paths tell whether the SRAM clock pins should be led early: setup out of
 # the macros' read data, hold into their inputs.
-set macros [get_cells *.u_macro]
+set macros [get_cells -of_objects [get_pins -hierarchical */A_CLK]]
 report_checks -corner slow -path_delay max -from $macros -group_path_count 3 -digits 3 -format full_clock_expanded
 report_checks -corner fast -path_delay min -to $macros -group_path_count 3 -digits 3 -format full_clock_expanded
 
@@ -270,7 +271,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold with the test inputs free
 # The constraints hold scan_en and scan_mode low, which leaves the shift paths into the scan
 # inputs without hold repair. Both are freed for a second hold pass and held low again after it.
-set test_inputs [get_ports {scan_en scan_mode}]
+set test_inputs [get_ports $test_ports]
 unset_case_analysis $test_inputs
 report_corners "test inputs free"
 repair_timing -hold -hold_margin $hold_margin
@@ -283,7 +284,7 @@ report_corners repaired
 
 # Scan enable tree
 set scan_en_fanout 0
-set pending [list [$block findNet scan_en]]
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -305,7 +306,7 @@ while {[llength $pending]} {
 }
 puts "SCAN ENABLE largest fanout in its tree: $scan_en_fanout"
 if {$scan_en_fanout > 8} {
-  error "scan_en tree has a net of fanout $scan_en_fanout"
+  error "$scan_enable_port tree has a net of fanout $scan_en_fanout"
 }
 
 # REPORTS

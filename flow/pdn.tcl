@@ -1,4 +1,6 @@
 set_thread_count 4
+source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 read_db $::env(PNR_DIR)/1_floorplan.odb
 
 # SUPPLY NETS
@@ -11,29 +13,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# STANDARD CELL GRID
-# Rails on Metal1, straps on Metal4 and Metal5, and the block's supply pins on the TopMetal1
-# straps. TopMetal2 stays empty for the chip's power.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# The Metal1 rails carry most of the drop, so the Metal4 straps that tap them stand close
-# together: at a 60 um pitch the worst drop was 4.9%, at 30 um 2.3% (default activity).
-add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch 30.24 -offset 15.12
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 60.48 -offset 20.16
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 120.96 -offset 40.32
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# SRAM GRID
-# The macros' supply pins run upright on Metal4, VDD! only in the 39 um next to the pin edge.
-# Metal5 straps at a 20 um pitch cross every pin group in either orientation.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-  -halo {10.08 10.08 10.08 10.08} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.16 -offset 5.04
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-
+# GRIDS
+source $::env(BLOCK_DIR)/pdn.tcl
 pdngen
 
 # SAVE

@@ -2,6 +2,8 @@ set_thread_count 4
 
 # DESIGN
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
+source $::env(BLOCK_DIR)/bands.tcl
 foreach liberty_file $liberty(slow) {
   read_liberty $liberty_file
 }
@@ -18,61 +20,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FIRST PLACEMENT
-# Cells take about half of the free rows. A target of 0.6 lets units cluster at their macros
-# and keeps every band under about 70% once repair has added its buffers.
-set density 0.60
-global_placement -density $density
+global_placement -density $placement_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # CHANNEL CROSSINGS
-# Nets with pins on both sides of the centre macro rows pass the channel on Metal2 and Metal4,
-# unless they climb to Metal5 and TopMetal1 over the macros.
-proc macro_box {block name} {
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] && [string match "*${name}*" [$inst getName]]} {
-      return [$inst getBBox]
-    }
-  }
-  error "no macro matches $name"
-}
-set upper [macro_box $block u_factor_bank_3]
-set lower [macro_box $block u_factor_bank_4]
-set east [macro_box $block u_const_bank_0]
-set centre_top [$upper yMax]
-set centre_bottom [$lower yMin]
-set crossing 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set above 0
-  set below 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set location [[$iterm getInst] getLocation]
-      set y [lindex $location 1]
-    }
-    if {$y >= $centre_top} {
-      set above 1
-    } elseif {$y <= $centre_bottom} {
-      set below 1
-    }
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    set below 1
-  }
-  if {$above && $below} {
-    incr crossing
-  }
-}
-set channel_tracks [expr {2 * int(([$east xMin] - [$upper xMax]) / ($site_width * $dbu))}]
-puts "CHANNEL $crossing nets cross the centre rows, $channel_tracks vertical tracks on Metal2 and Metal4"
+report_channel_crossings $block
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -density $density
+global_placement -incremental -timing_driven -density $placement_density
 
 # REPAIR
 repair_tie_fanout [join $tie_high /]
@@ -123,8 +80,9 @@ proc row_area {block x0 y0 x1 y1} {
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set keepout [expr {300.0 * $dbu}]
-set keepout_area [expr {([$core xMax] - ([$die xMax] - $keepout)) * ([$core yMax] - ([$die yMax] - $keepout)) / $dbu / $dbu}]
+set keepout_width [expr {$keepout * $dbu}]
+set keepout_area [expr {max(0.0, [$core xMax] - ([$die xMax] - $keepout_width)) \
+  * max(0.0, [$core yMax] - ([$die yMax] - $keepout_width)) / $dbu / $dbu}]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -137,17 +95,7 @@ set usable [expr {double([$core getDX]) * [$core getDY] / $dbu / $dbu - $keepout
 puts [format "UTILIZATION %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
   [expr {100.0 * ($cells + $macro_area) / $usable}] $cells $macro_area $usable]
 
-# Band loads against the free rows of each band
-set north [macro_box $block u_factor_bank_0]
-set south [macro_box $block u_factor_bank_5]
-foreach {band x0 y0 x1 y1} [list \
-  north [$core xMin] $centre_top [$core xMax] [$north yMin] \
-  channel [$upper xMax] $centre_bottom [$east xMin] $centre_top \
-  south [$core xMin] [$south yMin] [$core xMax] $centre_bottom] {
-  set rows [row_area $block $x0 $y0 $x1 $y1]
-  set cells [cell_area $block $x0 $y0 $x1 $y1]
-  puts [format "BAND %-7s %5.1f%% of %.0f um2 of rows" $band [expr {100.0 * $cells / $rows}] $rows]
-}
+report_band_loads $block
 
 # TIMING
 set reports $::env(PNR_DIR)/3_place

@@ -1,13 +1,12 @@
 set block [ord::get_db_block]
-set chain_count 16
 
 # CLOCK DOMAINS
 # Follow each flop's clock net back through clock gates and buffers to its port
 proc clock_port {net} {
-  global clock_ports
+  global clock_port_cache
   set start [$net getName]
-  if {[dict exists $clock_ports $start]} {
-    return [dict get $clock_ports $start]
+  if {[dict exists $clock_port_cache $start]} {
+    return [dict get $clock_port_cache $start]
   }
   set port ""
   for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
@@ -34,11 +33,11 @@ proc clock_port {net} {
     }
     set net [$clock_pin getNet]
   }
-  dict set clock_ports $start $port
+  dict set clock_port_cache $start $port
   return $port
 }
 
-set clock_ports {}
+set clock_port_cache {}
 set domains {}
 set flop_domain {}
 foreach inst [$block getInsts] {
@@ -46,7 +45,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
-  if {$port ni {core_clk fabric_clk}} {
+  if {![dict exists $scan_chains $port]} {
     error "scan flop [$inst getName] is clocked from '$port'"
   }
   dict lappend domains $port $inst
@@ -79,19 +78,11 @@ dict for {port flops} $domains {
   }
 }
 
-# CHAINS PER DOMAIN
-# Chains are shared out by flop count, at least one per domain, and balanced within a domain
-set total 0
-dict for {port flops} $domains {
-  incr total [llength $flops]
-}
-set fabric_chains [expr {max(1, round($chain_count * [llength [dict get $domains fabric_clk]] / double($total)))}]
-set chains_per_domain [dict create core_clk [expr {$chain_count - $fabric_chains}] fabric_clk $fabric_chains]
-
 # ORDER BY LOCATION
-# Each chain takes a vertical strip of its domain's flops, climbs the west half of the strip
-# in 40 um bands of alternating direction and comes back down the east half, so both ends sit
-# near the scan ports on the south edge.
+# The block's settings give each domain its number of chains, numbered in the settings' order
+# and balanced within the domain. Each chain takes a vertical strip of its domain's flops, climbs
+# the west half of the strip in 40 um bands of alternating direction and comes back down the
+# east half, so both ends sit near the scan ports on the south edge.
 proc serpentine {flops ascending} {
   set band_height [expr {40.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -109,12 +100,14 @@ proc serpentine {flops ascending} {
 
 set chains {}
 set chain_index 0
-foreach port {core_clk fabric_clk} {
+dict for {port strips} $scan_chains {
+  if {![dict exists $domains $port]} {
+    error "no scan flop is clocked from $port"
+  }
   set by_x [lmap entry [lsort -integer -index 0 [lmap inst [dict get $domains $port] {
     list [lindex [$inst getLocation] 0] $inst
   }]] {lindex $entry 1}]
   set count [llength $by_x]
-  set strips [dict get $chains_per_domain $port]
   for {set strip 0} {$strip < $strips} {incr strip} {
     set members [lrange $by_x [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
     set half [expr {[llength $members] / 2}]
@@ -138,7 +131,7 @@ set report [open $::env(PNR_DIR)/chains.txt w]
 puts $report "chain\tposition\tdomain\tinstance"
 dict for {chain entry} $chains {
   lassign $entry port order
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set position 0
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
@@ -151,7 +144,7 @@ dict for {chain entry} $chains {
     puts $report "$chain\t$position\t$port\t[$inst getName]"
     incr position
   }
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
   $scan_out disconnect
   $scan_out connect $previous
   puts "SCAN chain $chain on $port: [llength $order] flops"

@@ -3,7 +3,7 @@
 # and location rather than swapped in place. The chains are stitched after the first placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 set swapped 0
 foreach inst [$block getInsts] {

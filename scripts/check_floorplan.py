@@ -529,8 +529,9 @@ def main():
             os.path.join(kit, "sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef")]
     settings = arguments.settings
     if settings is None:
-        flow = os.path.join(root, "flow")
-        settings = [os.path.join(flow, name) for name in sorted(os.listdir(flow)) if name.endswith(".tcl")]
+        settings = []
+        for folder in (os.path.join(root, "flow"), os.path.join(root, "flow", "block")):
+            settings += [os.path.join(folder, name) for name in sorted(os.listdir(folder)) if name.endswith(".tcl")]
         settings.append(os.path.join(root, "build/tech/setup.tcl"))
 
     report = Report()

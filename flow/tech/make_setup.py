@@ -32,19 +32,6 @@ SETUP_MARGIN = {"placement": 0.60, "clock_tree": 0.60, "global_route": 0.05, "de
 # left nothing at sign-off.
 HOLD_MARGIN = 0.10
 
-# CLOCK WIRES
-# The platform's clock wire value is fitted on small blocks whose trees stay on the lower layers.
-# Here the router takes most of the tree to Metal4 and Metal5, and the stock value made every
-# clock path about 0.45 ns slower than extracted. The estimate is therefore the mean of the
-# layer values, weighted by the share of routed clock wire that each layer carried in the
-# first routed layout of this block (1,056 mm of clock wire).
-CLOCK_WIRE_SHARE = {"Metal2": 0.128, "Metal3": 0.129, "Metal4": 0.336, "Metal5": 0.390, "TopMetal1": 0.017}
-
-# SRAM CLOCK LEAD
-# The macros' clock pins are clocked this far ahead of their read-data registers (slow corner).
-# The read path gains it and the macros' input setup pays for it, which has several ns to spare.
-SRAM_CLOCK_LEAD = 0.60
-
 STAGES = ("synthesis", "placement", "clock_tree", "global_route", "detailed_route")
 
 
@@ -181,7 +168,45 @@ def fitted_rc(path):
     return layers, vias, wires
 
 
-def layer_rc(tech_lef, platform):
+# BLOCK SETTINGS
+# The block's settings file is Tcl that the stages source. Only plain "set NAME VALUE" lines are
+# taken here, a value being one word or a braced list, and anything else stops the set-up.
+def read_settings(path):
+    lines = []
+    for line in read(path).splitlines():
+        line = "" if line.lstrip().startswith("#") else re.sub(r"\s*;#.*$", "", line)
+        lines.append(line)
+    text = "\n".join(lines)
+    statement = re.compile(r"\s*set[ \t]+(\w+)[ \t]+(\{[^{}]*\}|[^\s{}\[\]$;]+)[ \t]*(?=\n|$)")
+    settings = {}
+    position = 0
+    while text[position:].strip():
+        match = statement.match(text, position)
+        if not match:
+            fail(f"cannot read {path} at {text[position:].strip().splitlines()[0]!r}")
+        value = match.group(2)
+        settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+        position = match.end()
+    return settings
+
+
+def setting(settings, name, path):
+    if name not in settings:
+        fail(f"{path} sets no {name}")
+    return settings[name]
+
+
+def clock_wire_shares(settings, path):
+    words = setting(settings, "clock_wire_share", path)
+    if not isinstance(words, list) or len(words) % 2:
+        fail(f"clock_wire_share in {path} is no list of layers and shares")
+    try:
+        return {layer: float(share) for layer, share in zip(words[0::2], words[1::2])}
+    except ValueError:
+        fail(f"clock_wire_share in {path} holds a share that is no number")
+
+
+def layer_rc(tech_lef, platform, clock_wire_share):
     lef = lef_layers(tech_lef)
     fitted, vias, wires = fitted_rc(platform / "setRC.tcl")
     names = list(lef)
@@ -201,10 +226,12 @@ def layer_rc(tech_lef, platform):
             capacitance = from_lef[1]
             sources[name] = "fit R, lef C"
         rc[name] = (resistance, capacitance)
-    missing = set(CLOCK_WIRE_SHARE) - set(rc)
-    if missing or abs(sum(CLOCK_WIRE_SHARE.values()) - 1.0) > 0.01:
+    # The platform's clock wire value is fitted on trees that stay on the lower layers, so the
+    # estimate is the layer values weighted by the block's own routed clock wire
+    missing = set(clock_wire_share) - set(rc)
+    if missing or abs(sum(clock_wire_share.values()) - 1.0) > 0.01:
         fail(f"clock wire shares do not fit the layers (missing {sorted(missing)})")
-    wires["clock"] = tuple(sum(share * rc[name][index] for name, share in CLOCK_WIRE_SHARE.items())
+    wires["clock"] = tuple(sum(share * rc[name][index] for name, share in clock_wire_share.items())
                            for index in (0, 1))
     return rc, sources, vias, wires, names[low:high + 1]
 
@@ -216,6 +243,7 @@ def tcl_list(items):
 def main():
     parser = argparse.ArgumentParser(description="Write the technology set-up from the installed kit.")
     parser.add_argument("--design", required=True, help="design.json, for the macros")
+    parser.add_argument("--settings", required=True, help="the block's settings, for its clock wire and SRAM clock lead")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
 
@@ -229,6 +257,13 @@ def main():
     macros = json.loads(read(Path(args.design)))["macros"]
     if not macros:
         fail("design.json names no macros")
+    settings_path = Path(args.settings)
+    settings = read_settings(settings_path)
+    try:
+        sram_clock_lead = float(setting(settings, "sram_clock_lead", settings_path))
+    except (TypeError, ValueError):
+        fail(f"sram_clock_lead in {settings_path} is no number")
+    clock_wire_share = clock_wire_shares(settings, settings_path)
 
     # KIT FILES
     # The technology and cell LEF are the flow platform's copies, which the sign-off reads too:
@@ -287,7 +322,7 @@ def main():
     root_buffer = buffers[-1]
 
     # LAYERS
-    rc, sources, vias, wires, routing = layer_rc(tech_lef, platform)
+    rc, sources, vias, wires, routing = layer_rc(tech_lef, platform, clock_wire_share)
     site = re.search(r"\nSITE\s+(\w+)\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", read(cell_lef), re.S)
     if not site:
         fail(f"no site in {cell_lef}")
@@ -321,7 +356,7 @@ def main():
     for stage, margin in SETUP_MARGIN.items():
         tcl.append(f"set setup_margin({stage}) {margin:.2f}")
     tcl.append(f"set hold_margin {HOLD_MARGIN:.2f}")
-    tcl.append(f"set sram_clock_lead {SRAM_CLOCK_LEAD:.2f}")
+    tcl.append(f"set sram_clock_lead {sram_clock_lead:.2f}")
     tcl += ["", "# WIRE ESTIMATES (kohm and pF per um)",
             "# Every stage calls this once the technology LEF and the Liberty files are read. Metal2 to",
             "# Metal5 and the signal wire values are the platform's correlation fit, the rest the technology",
@@ -352,7 +387,7 @@ def main():
     for stage, margin in SETUP_MARGIN.items():
         mk.append(f"SETUP_MARGIN_{stage.upper()} := {margin:.2f}")
     mk.append(f"HOLD_MARGIN := {HOLD_MARGIN:.2f}")
-    mk.append(f"SRAM_CLOCK_LEAD := {SRAM_CLOCK_LEAD:.2f}")
+    mk.append(f"SRAM_CLOCK_LEAD := {sram_clock_lead:.2f}")
     (out / "setup.mk").write_text("\n".join(mk) + "\n")
 
     # Every kit file read goes into the list, so that a change of the kit redoes the set-up

@@ -62,9 +62,10 @@ the planned size. Records of each deciding run are in `runs/`.
 | `tests/` | model tests, unit benches of the FP32 units, generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | technology set-up generator and layout stages (floorplan, grid, scan, placement, clock tree with the SRAM clock lead, routing, final, routed netlist, layout check, hand-off views, GDS merge and fill, picture) |
+| `flow/block/` | this block's own layout files: settings, floorplan, power grid, band reports (see `doc/flow.rst`) |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | interface specification, plan, design review, integration notes |
+| `doc/` | interface specification, plan, design review, integration notes, layout flow |
 | `runs/` | run table and records |
 | `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, supply feed points, lane-count bench script, picture shrink |
 
