@@ -98,8 +98,6 @@ gds            ``merged.gds``, ``final.gds``           The kit's cell and SRAM l
                                                        then density fill in the top cell.
 =============  ======================================  ==============================================
 
-The ECO stage sits between route and final and is new.
-
 We checked the split into stages and block files by running floorplan to route again from the
 synthesized netlist, in a folder of its own. Each stage's DEF came out byte for byte the same
 as that of the signed layout of commit 236f80f (run record *Sign-off of the frozen RTL with the
@@ -167,8 +165,6 @@ Some block figures are still written into stages that the split did not cover:
 
 * The route stage checks the keep-out at the northeast corner on the layers below TopMetal1,
   and the hand-off stage opens a 300 um keep-out at that corner in the abstract.
-* The route and final stages free ``scan_en`` and ``scan_mode`` by name for hold repair and
-  reporting.
 * The electrical margin and the global-routing layer adjustments are set in the route stage.
 * The stages name the kit's SRAM pins (``A_CLK``, ``A_DOUT``) and cells (``sg13g2_buf_4``,
   ``sg13g2_buf_8``), which hold for any SG13G2 block that uses the kit's SRAMs.

@@ -4,6 +4,7 @@ set_thread_count 4
 # Both corners share one session. The design has only the two port clocks and no generated
 # clock, so no latency is carried from one corner into the other.
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach liberty_file $liberty($corner) {
@@ -19,7 +20,7 @@ set_dont_use $dont_use(detailed_route)
 set block [ord::get_db_block]
 set reports $::env(PNR_DIR)/5_eco
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set test_inputs [get_ports {scan_en scan_mode}]
+set test_inputs [get_ports $test_ports]
 set electrical_margin 15
 
 proc report_corners {label} {

@@ -2,6 +2,7 @@ set_thread_count 4
 
 # DESIGN
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach liberty_file $liberty($corner) {
@@ -51,7 +52,7 @@ write_def $::env(PNR_DIR)/final.def
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners extracted
-set test_inputs [get_ports {scan_en scan_mode}]
+set test_inputs [get_ports $test_ports]
 unset_case_analysis $test_inputs
 report_corners "extracted, test inputs free"
 report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \

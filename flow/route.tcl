@@ -2,6 +2,7 @@ set_thread_count 4
 
 # DESIGN
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach liberty_file $liberty($corner) {
@@ -131,7 +132,7 @@ global_route -start_incremental
 repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin(global_route)
 repair_timing -hold -hold_margin $hold_margin
-set test_inputs [get_ports {scan_en scan_mode}]
+set test_inputs [get_ports $test_ports]
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 $test_inputs
