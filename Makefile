@@ -181,28 +181,47 @@ equivalence: $(EQUIVALENCE_NETLIST)
 # =============================================================================
 # HAND-OFF VIEWS
 # =============================================================================
-# The abstract, the netlist and the SPEF come from one session on the final database. Each
-# corner's timing view and SDC come from a session of its own that reads that SPEF. The corners
-# run one after the other, because the stage's log has one name until it is moved.
+# The abstract, the netlist and the SPEF come from one session on the final database. Each mode's
+# timing view and SDC at each corner come from a session of its own that reads that SPEF. Every
+# view is then read back in a session of its own, and one that fails stops the build. The
+# sessions run one after the other, because a stage's log has one name until it is moved.
 
 .PHONY: handoff
 .NOTPARALLEL: handoff
 
 HANDOFF_DIR := $(PNR_DIR)/handoff
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .spef) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(addprefix $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner),.lib .sdc)))
+HANDOFF_FILES = VIEW_LEF=$(filter %.lef,$(HANDOFF_VIEWS)) VIEW_NETLIST=$(filter %.v,$(HANDOFF_VIEWS)) \
+  VIEW_SPEF=$(filter %.spef,$(HANDOFF_VIEWS))
+
+# A timing view's stem is MODE_CORNER, and each mode has its own constraints file
+HANDOFF_TIMING = MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+  SDC=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_LIB=$(basename $@).lib VIEW_SDC=$(basename $@).sdc
+
+# $(call CHECK_VIEW,file,environment) reads one view back
+CHECK_VIEW = $(2) VIEW=$(1) $(HANDOFF_FILES) $(call RUN_STAGE,handoff_check) && \
+  mv $(PNR_DIR)/handoff_check.log $(PNR_DIR)/handoff_check_$(notdir $(1)).log
 
 handoff: $(HANDOFF_VIEWS) $(PNR_DIR)/final.gds
 	@ls -l $^
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef &: $(PNR_DIR)/6_final.odb flow/handoff.tcl
-	$(call RUN_STAGE,handoff)
+$(filter %.lef %.v %.spef,$(HANDOFF_VIEWS)) &: $(PNR_DIR)/6_final.odb flow/handoff.tcl flow/handoff_check.tcl \
+  $(BLOCK_SETTINGS)
+	$(HANDOFF_FILES) $(call RUN_STAGE,handoff)
+	$(call CHECK_VIEW,$(filter %.v,$(HANDOFF_VIEWS)))
+	$(call CHECK_VIEW,$(filter %.spef,$(HANDOFF_VIEWS)),CORNER=slow)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP).spef flow/handoff_corner.tcl \
-  $(SDC) /opt/signoff/sdc.tcl
-	CORNER=$* $(call RUN_STAGE,handoff_corner)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDOFF_VIEWS)) flow/handoff_corner.tcl \
+  flow/handoff_check.tcl $(BLOCK_SETTINGS) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
+  /opt/signoff/sdc.tcl
+	$(HANDOFF_TIMING) $(HANDOFF_FILES) $(call RUN_STAGE,handoff_corner)
 	mv $(PNR_DIR)/handoff_corner.log $(PNR_DIR)/handoff_$*.log
+	$(call CHECK_VIEW,$(basename $@).lib,$(HANDOFF_TIMING))
+	$(call CHECK_VIEW,$(basename $@).sdc,$(HANDOFF_TIMING))
 
 # =============================================================================
 # TESTS AND SIGN-OFF

@@ -10,45 +10,106 @@ freeze.
 Views
 -----
 
-``make handoff`` builds every view from the final database (``build/pnr/6_final.odb``) and
-lists them. On this layout it takes about half a minute on four threads, plus the GDS merge
-when ``final.gds`` is not built yet.
+``make handoff`` builds every view from the final database (``build/pnr/6_final.odb``), reads
+each one back and lists them. On the routed layout of commit 236f80f (run ``sram_lead``) it took
+63 s on four threads, plus the GDS merge and fill when ``final.gds`` is not built yet. The SPEF
+takes 340 MB there, the netlist 29 MB and each Liberty file about 0.63 MB.
 
-+-------------+--------------------------------------+----------------------------------------------+
-| View        | File under ``build/pnr``             | Contents                                     |
-+=============+======================================+==============================================+
-| GDS         | ``final.gds``                        | The whole layout, fill included, with the    |
-|             |                                      | kit's cells and SRAMs merged in              |
-+-------------+--------------------------------------+----------------------------------------------+
-| Abstract    | ``handoff/whakatane_ldl.lef``        | Outline, 195 signal pins with their antenna  |
-|             |                                      | figures, VDD and VSS, obstructions           |
-+-------------+--------------------------------------+----------------------------------------------+
-| Netlist     | ``handoff/whakatane_ldl.v``          | Routed netlist without fill cells. Tie cells |
-|             |                                      | and the 1,057 antenna diodes stay in.        |
-+-------------+--------------------------------------+----------------------------------------------+
-| Parasitics  | ``handoff/whakatane_ldl.spef``       | Every signal net with coupling capacitance,  |
-|             |                                      | extracted with the platform's                |
-|             |                                      | ``rcx_patterns.rules``                       |
-+-------------+--------------------------------------+----------------------------------------------+
-| Timing      | ``handoff/whakatane_ldl_slow.lib``,  | One cell each, functional mode. Port checks, |
-|             | ``handoff/whakatane_ldl_fast.lib``   | clock-to-output arcs, insertion delays and   |
-|             |                                      | pin loads.                                   |
-+-------------+--------------------------------------+----------------------------------------------+
-| Constraints | ``handoff/whakatane_ldl_slow.sdc``,  | The functional constraints that each timing  |
-|             | ``handoff/whakatane_ldl_fast.sdc``   | view was written with, port references       |
-|             |                                      | resolved to register pins                    |
-+-------------+--------------------------------------+----------------------------------------------+
++-------------------------+------------------------------------+------------------------------------------------+
+| View                    | File under ``build/pnr/handoff``   | Contents                                       |
++=========================+====================================+================================================+
+| GDS                     | ``../final.gds``                   | The whole layout with the kit's cells and      |
+|                         |                                    | SRAMs merged in. The density fill is drawn     |
+|                         |                                    | here and in no other view.                     |
++-------------------------+------------------------------------+------------------------------------------------+
+| Abstract                | ``whakatane_ldl.lef``              | Outline, 195 signal pins with their antenna    |
+|                         |                                    | figures, VDD and VSS, obstructions             |
++-------------------------+------------------------------------+------------------------------------------------+
+| Netlist                 | ``whakatane_ldl.v``                | Routed netlist without fill cells. Tie cells   |
+|                         |                                    | and the 1,044 antenna diodes stay in.          |
++-------------------------+------------------------------------+------------------------------------------------+
+| Parasitics              | ``whakatane_ldl.spef``             | Resistance and coupling capacitance of every   |
+|                         |                                    | signal net, extracted with the platform's      |
+|                         |                                    | ``rcx_patterns.rules`` at its one, nominal     |
+|                         |                                    | corner. No fill.                               |
++-------------------------+------------------------------------+------------------------------------------------+
+| Timing, functional      | ``whakatane_ldl_func_slow.lib``,   | One cell each, with ``scan_en`` and            |
+|                         | ``whakatane_ldl_func_fast.lib``    | ``scan_mode`` held at 0. Port checks,          |
+|                         |                                    | clock-to-output arcs, insertion delays and pin |
+|                         |                                    | loads, without OCV derates.                    |
++-------------------------+------------------------------------+------------------------------------------------+
+| Timing, shift           | ``whakatane_ldl_shift_slow.lib``,  | The same in shift mode, with ``scan_en`` and   |
+|                         | ``whakatane_ldl_shift_fast.lib``   | ``scan_mode`` held at 1 and both clocks at 40  |
+|                         |                                    | ns. Every chain end carries its arcs.          |
++-------------------------+------------------------------------+------------------------------------------------+
+| Constraints, functional | ``whakatane_ldl_func_slow.sdc``,   | ``constraints/func.sdc`` as each functional    |
+|                         | ``whakatane_ldl_func_fast.sdc``    | timing view was written from it, with port     |
+|                         |                                    | references resolved to register pins           |
++-------------------------+------------------------------------+------------------------------------------------+
+| Constraints, shift      | ``whakatane_ldl_shift_slow.sdc``,  | ``constraints/shift.sdc`` in the same way      |
+|                         | ``whakatane_ldl_shift_fast.sdc``   |                                                |
++-------------------------+------------------------------------+------------------------------------------------+
+
+Each Liberty file names its library after the file (``whakatane_ldl_shift_fast``, for example),
+so that the chip's timing tool can tell the four views apart. The views leave out the following.
+
+* Other RC corners. The SPEF and the timing views come from the platform's one extraction
+  corner, ``rcx_patterns.rules`` at nominal RC.
+* OCV. Neither the timing views nor the SDC files carry a derate, because the chip applies its
+  own. The block's clock uncertainty stays in the SDC files and enters the timing views only in
+  the minimum period of each clock pin.
+* Fill in the SPEF. The fill goes into the GDS only, after extraction, so its coupling is in
+  neither the SPEF nor the timing views.
+* Other modes. Functional mode is the chip's use, and shift mode times the chains with the
+  reset synchronizers bypassed and the SRAMs disabled. No other test mode has a view.
+* The IR drop figure (see IR drop) holds only for the assumed chip grid, with one VDD and one
+  VSS TopMetal2 strap every 200 um that feeds the block where it crosses the block's TopMetal1
+  straps.
 
 One session of the router writes the netlist, the SPEF and the abstract (``flow/handoff.tcl``).
 It then reads the abstract back and stops unless every signal pin is on the south edge, the
 supply pins are on TopMetal1 only, Metal1 to TopMetal1 are blocked over the die and the
 keep-out is open below TopMetal1.
-Each corner's timing view and SDC come from a session of their own
+
+Each mode's timing view and SDC at each corner come from a session of their own
 (``flow/handoff_corner.tcl``) that reads the SPEF with only that corner's Liberty loaded. With
 both corners in one session the fast view would take the slow corner's delays and hide hold
-misses at the chip. The views are written from ``constraints/func.sdc`` without its
-``set_driving_cell`` line, because the model would count that cell into every arc from a port,
-the clock pins included.
+misses at the chip. The mode's constraints are read without their ``set_driving_cell`` and
+``set_timing_derate`` lines. The model would count the driving cell into every arc from a
+port, the clock pins included, and the derates would scale every arc.
+
+Every other view is then read back in a session of its own (``flow/handoff_check.tcl``). A
+view that does not read or fails its check stops ``make handoff`` with the message ``CHECK``,
+the view's path and ``cannot be used``, followed by the reason. Make then deletes the views of
+that session, and the log stays as ``build/pnr/handoff_check.log``.
+
++-------------+--------------------------------+--------------------------------------------------------------+
+| View        | Read back with                 | Fails when                                                   |
++=============+================================+==============================================================+
+| Netlist     | ``read_verilog`` and           | A cell has no timing model, the netlist holds no SRAM, or    |
+|             | ``link_design``, with the      | its ports differ from the abstract's signal pins in name or  |
+|             | kit's LEF, the slow Liberty    | direction                                                    |
+|             | and the SRAM views             |                                                              |
++-------------+--------------------------------+--------------------------------------------------------------+
+| Parasitics  | ``read_spef`` on the final     | A driver with loads has no parasitics, or any driver has     |
+|             | database, slow Liberty         | only part of them. The 33 unused SRAM outputs have none.     |
++-------------+--------------------------------+--------------------------------------------------------------+
+| Timing      | ``read_liberty``, alone        | The library is not named as its file, it holds anything but  |
+|             |                                | one cell ``whakatane_ldl``, its pins differ from the         |
+|             |                                | abstract's, or it has no arc. In shift mode also when a      |
+|             |                                | ``scan_in`` pin lacks a setup or hold arc or a ``scan_out``  |
+|             |                                | pin a clock-to-output arc.                                   |
++-------------+--------------------------------+--------------------------------------------------------------+
+| Constraints | ``read_sdc`` on the final      | The clocks or their periods differ from the mode's           |
+|             | database, with that corner's   | constraints, ``scan_en`` or ``scan_mode`` is not held as     |
+|             | Liberty                        | there, or a port other than the clocks and the held inputs   |
+|             |                                | has no constrained path or no load                           |
++-------------+--------------------------------+--------------------------------------------------------------+
+
+Each check was seen to fail on a bad copy of its view: the netlist, the SPEF, a shift view and
+its SDC cut in half, a netlist without one port, a SPEF that ends after a whole net half way, a
+shift view without the arcs of ``scan_out[3]``, and a functional SDC checked as a shift one. The
+constraints check does not look at derates, load values or timing exceptions.
 
 Outline and pins
 ----------------

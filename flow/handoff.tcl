@@ -2,6 +2,7 @@ set_thread_count 4
 
 # DESIGN
 source $::env(TECH_SETUP)
+source $::env(BLOCK_DIR)/settings.tcl
 foreach liberty_file $liberty(slow) {
   read_liberty $liberty_file
 }
@@ -10,32 +11,31 @@ read_db $::env(PNR_DIR)/6_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set top [$block getName]
-set handoff $::env(PNR_DIR)/handoff
-file mkdir $handoff
+set abstract_lef $::env(VIEW_LEF)
+file mkdir [file dirname $abstract_lef]
 
 # NETLIST
-write_verilog -remove_cells $fill_cells $handoff/$top.v
+write_verilog -remove_cells $fill_cells $::env(VIEW_NETLIST)
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $handoff/$top.spef
+write_spef $::env(VIEW_SPEF)
 
 # ABSTRACT
 # Every layer that carries a shape is blocked over the die, so the chip routes over the block on
 # TopMetal2 alone and joins the supply pins from there. The northeast keep-out is then opened
 # again below TopMetal1, since the chip places its ring oscillators there.
-write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+write_abstract_lef -bloat_occupied_layers $abstract_lef
 
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-set keepout 300.0
 set full_rect [format {RECT  0 0 %.2f %.2f ;} $width $height]
 set open_rects [format {RECT  0 0 %.2f %.2f ;%s     RECT  0 %.2f %.2f %.2f ;} $width [expr {$height - $keepout}] \
   "\n" [expr {$height - $keepout}] [expr {$width - $keepout}] $height]
 
-set file [open $handoff/$top.lef]
+set file [open $abstract_lef]
 set lines [split [read $file] "\n"]
 close $file
 set layer ""
@@ -51,7 +51,7 @@ foreach line $lines {
   }
   lappend edited $line
 }
-set file [open $handoff/$top.lef w]
+set file [open $abstract_lef w]
 puts -nonewline $file [join $edited "\n"]
 close $file
 puts "ABSTRACT keep-out opened on $opened layers"
@@ -59,7 +59,7 @@ puts "ABSTRACT keep-out opened on $opened layers"
 # ABSTRACT CHECK
 # The abstract is read back as a library cell. Each layer up to TopMetal1 must be blocked over
 # the die, and each layer below TopMetal1 must leave the keep-out open.
-read_lef -library $handoff/$top.lef
+read_lef -library $abstract_lef
 set abstract [$db findMaster $top]
 set keepout_x [expr {[$die xMax] - round($keepout * $dbu)}]
 set keepout_y [expr {[$die yMax] - round($keepout * $dbu)}]
