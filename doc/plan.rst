@@ -247,7 +247,7 @@ the access is still 2.35 ns. Hold buffers cover the rest pin by pin.
 We lead the macros by 0.60 ns at the slow corner. That is the placement margin (see Stage
 margins), so the read paths hand over from placement with the same slack as the logic
 around them. Without the lead, the routed read paths kept only +0.27 ns after the tree
-(runs/correlation.rst).
+(run record SRAM clock lead and clock wire estimate).
 
 Clocks, resets and modes
 ------------------------
@@ -361,7 +361,8 @@ a 10 um strap fed at both ends drops 5.3 mV (0.44%) at its middle. We give the b
 two landings 200 um apart a TopMetal1 strap drops only about 26 uV, so a coarser chip grid
 would change the block's figure little. The drop is computed with the activity of the workload
 run. With the landings above it is 0.94 mV (0.08%) on VSS and 0.87 mV (0.07%) on VDD, both
-near the middle of the die (``runs/ir_drc.rst``).
+near the middle of the die (run record IR drop at the chip's feed points, extra DRC rules and
+fill).
 
 The kit's density rules ask for 35% to 60% of every metal from Metal1 to Metal5, 25% to 70% of
 TopMetal1 and 35% to 55% of Activ over the die, and at least 25% in any 800 x 800 um window.

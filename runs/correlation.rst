@@ -1,67 +1,114 @@
 Wire estimate correlation and stage margins
 ===========================================
 
-The layout is timed twice on its 2,000 worst setup endpoints (func mode, slow corner at 1.08 V
-and 125 C): once on the wire estimate that the flow repairs against, and once on parasitics
-extracted from the routed wires. The same run reads each stage's setup WNS from the layout logs
-and compares it with the margins that the technology set-up declares. ``make correlation`` runs
-both checks through ``scripts/correlation.py``, which writes its OpenROAD script, timing tables
-and log under ``build/correlation/``.
+Every flow stage repairs against a wire estimate, so the block closes only if the estimate
+tracks the routed wires. The check times the 2,000 worst setup endpoints of a routed layout
+(func mode, slow corner at 1.08 V and 125 C) twice: on the placement estimate, and on
+parasitics that OpenROAD's ``extract_parasitics`` takes from the routed DEF with the platform's
+``rcx_patterns.rules``. It also reads each stage's setup WNS from the layout's logs and holds it
+against the margin that the technology set-up declares. ``make correlation`` runs both through
+``scripts/correlation.py``.
 
-The layout is the routed ``final.def`` of commit 2a8bc56 (the layout that the sign-off run in
-``runs/signoff_first.rst`` judges) with the stage logs of the same flow run. The check matches
-the two, since the SHA-256 of the DEF must equal the one that the final stage logged. We ran it
-with ``make correlation``, in about 4 minutes on two threads. An earlier layout of the same
-scripts before the port buffers and SRAM diodes gave 5.34%.
-
-Extraction
-----------
-
-The check does not read the sign-off parasitics, so OpenROAD's ``extract_parasitics`` ran on the
-routed DEF with the platform's ``rcx_patterns.rules``. Its SPEF was then written and read back.
-Coupling capacitance above 0.1 fF is kept, and timing grounds it. The extracted WNS is
-+0.325 ns, against +0.329 ns in the final stage's log, so both extractions agree on the worst
-path.
+The run recorded here, "correlation of the signed layout", judged the routed ``final.def`` of
+commit 236f80f (SHA-256 39282d08...), the layout that "Sign-off of the frozen RTL with the SRAM
+clock lead" signs, with the stage logs and technology set-up of the same flow run. The check
+found the DEF's hash equal to the one that the final stage logged. We ran the script committed
+with this record on those files, outside ``make``, in 3 min 36 s on four threads. Every figure
+below comes from that run on 236f80f.
 
 Correlation
 -----------
 
-For each endpoint the worst path's arrival time on the estimate is compared with the one on
-extracted wires. The pass limit is 5% average absolute error. The set spans extracted slacks
-from +0.325 to +1.234 ns. On the estimate 254 of these endpoints have their worst path from
-another startpoint, which the comparison by endpoint includes.
+For each endpoint the worst path's arrival on the estimate is compared with the one on
+extracted wires, and the limit is 5% average absolute error. The set spans extracted slacks
+from +0.881 to +1.457 ns. On the estimate 414 of the endpoints have their worst path from
+another startpoint, and the comparison by endpoint includes them.
 
 ================================  ==========================
-Figure                            Placement estimate
+Figure (236f80f)                  Placement estimate
 ================================  ==========================
-WNS on the estimate               +0.164 ns
-Mean absolute error               5.04%
-Mean signed error                 +4.95%
-Standard deviation                2.26%
-95th percentile, maximum          8.16%, 12.36%
-Shift up to the startpoint        +0.438 ns (sigma 0.139)
-Shift along the data path         -0.005 ns (sigma 0.167)
-Result                            FAIL
+WNS extracted, WNS on estimate    +0.881 ns, +0.319 ns
+Mean absolute error               3.03%
+Mean signed error                 +2.93%
+Standard deviation                2.19%
+95th percentile, maximum          6.86%, 10.94%
+Shift up to the startpoint        +0.094 ns (sigma 0.097)
+Shift along the data path         +0.146 ns (sigma 0.218)
+Result                            PASS
 ================================  ==========================
 
-The placement estimate misses the limit by 0.04 points. The data paths agree on average, and
-the whole bias lies ahead of the startpoint, in the clock tree and the launch cell. The
-shift is 0.50 ns on the 735 paths from SRAM outputs, whose launch delay is almost all clock
-latency, and 0.44 ns on the 1,265 paths from flops. The estimate's clock wire values
-(``set_wire_rc -clock``) therefore make the tree about 0.45 to 0.5 ns slower than extracted, out
-of some 2.3 to 3.1 ns of latency. Most of that shift falls on the capture side
-too, so the worst slack moves by only 0.157 ns. A lower clock wire capacitance in
-``apply_wire_estimates``, fitted on this tree, would be the fix. It changes what every stage
-repairs against, so it needs a new layout run and is not made here.
+The estimate is pessimistic almost throughout, since the signed mean nearly equals the
+absolute one. We split the set by startpoint from the run's timing tables, since the script
+prints no such split. The 735 paths that start at an SRAM output (the macro read into its
+wrapper's register) read 1.55% high. Their whole shift lies ahead of the startpoint (+0.130 ns,
+in the macro clock and the access arc), and their data paths agree (+0.001 ns). The 1,265 logic
+paths read 3.73% high, with +0.073 ns ahead of the startpoint and +0.230 ns along the data
+path. The bias therefore lies along the data paths of the logic, and no longer in the clock
+tree as it did on 2a8bc56 before the clock wire values of 691408b.
 
-Worst mismatches on the placement estimate (arrival, ns):
+Nets where estimate and extraction part
+---------------------------------------
+
+The same run compares stage delays on these paths, as information with no limit. A stage is a
+driving cell's arc and its wire to one load, so it carries the effect of the whole net's load on
+its driver. The first stage of a path takes the launch register's clock-to-output arc. A stage
+is compared where the same pins and transitions lie on a path on both sides, which holds for
+6,862 of the 8,096 nets on the extracted paths. Each net counts once, at the load where the two
+part most. Relative figures are against the extracted stage delay.
+
+The nets are grouped by the paths they lie on:
+
+- Operand crossbar: paths that start or end in ``u_operand_xbar``, and paths from a factor
+  bank's output register to a lane or to ``u_assembly``. 445 of the 2,000 endpoints are in it
+  (counted from the tables).
+- Pivot broadcast: paths into the registers that carry r(k) from ``u_pivot_unit`` to the lanes
+  (``r_stage_*`` and ``rbus_*`` in ``u_factor_seq``, ``rbus_*`` in each lane). None of its 204
+  register inputs is among the 2,000 worst endpoints, so each is timed on its own for this
+  report.
+- Rest: every other path.
+
+====================  =====  =============  ===========  ===============
+Group (236f80f)       Nets   Mean absolute  Mean signed  Mean difference
+====================  =====  =============  ===========  ===============
+Operand crossbar      1,822  5.93%          +3.20%       +0.011 ns
+Pivot broadcast       205    11.09%         +10.25%      +0.063 ns
+Rest                  4,835  4.72%          +3.98%       +0.012 ns
+====================  =====  =============  ===========  ===============
+
+The worst nets of the two named groups (extracted to estimate, ns):
 
 ::
 
-   u_solver_core.gen_lane[0].u_lane.op_a[18]$_DFF_P_/D  extracted 8.241  estimate 9.260
-   u_solver_core.gen_lane[0].u_lane.op_b[15]$_DFF_P_/D  extracted 8.295  estimate 9.293
-   u_solver_core.gen_lane[0].u_lane.op_a[7]$_DFF_P_/D   extracted 8.239  estimate 9.216
-   u_solver_core.gen_lane[0].u_lane.op_b[10]$_DFF_P_/D  extracted 8.378  estimate 9.359
+   operand crossbar
+     _208546_/Y -> gen_lane[0].u_lane.gen_acc[27].u_gate.u_cell/GATE
+         stage 0.717 -> 1.022 (+42.6%), wire 0.009 -> 0.032
+     _231650_/Y -> u_operand_xbar.fb_addr[44]$_DFF_PP0_/D
+         stage 1.067 -> 0.797 (-25.3%), wire 0.027 -> 0.030
+     _198384_/Y -> gen_lane[2].u_lane.gen_acc[44].u_gate.u_cell/GATE
+         stage 1.058 -> 1.306 (+23.4%), wire 0.015 -> 0.051
+   pivot broadcast
+     rebuffer16974/Y -> gen_lane[1].u_lane.rbus_data_q[0]$_DFF_P_/D
+         stage 1.477 -> 1.126 (-23.7%), wire 0.105 -> 0.107
+     rebuffer17019/Y -> gen_lane[3].u_lane.rbus_data_q[20]$_DFF_P_/D
+         stage 0.735 -> 1.008 (+37.2%), wire 0.125 -> 0.368
+     rebuffer17073/Y -> rebuffer17074/A   (rbus_data[6] to lane 1)
+         stage 0.610 -> 0.858 (+40.6%), wire 0.049 -> 0.268
+
+The pivot broadcast parts most, at 11% on average, and its worst net is the largest single
+difference in the run. That one goes the other way: the estimate is 0.351 ns fast on bit 0 into
+lane 1. The broadcast has slack to spare today (its endpoints lie above +1.457 ns extracted),
+but if it comes near the worst paths the flow could under-repair it by that much.
+
+The crossbar parts at 5.9%, about one point more than the rest. Its worst nets are the
+read-return decode from bank 7's owner register (``owner[2][7]``) to the accumulator clock-gate
+enables of lanes 0 and 2, and an assembly request through the arbitration into ``fb_addr``. On
+these the wire to the load moves by 0.04 ns at most, so the difference lies in the driving
+cell's arc, which sees the whole net's load and its own input slew. The worst relative
+differences are mostly on short stages of the crossbar and of the bank wrappers' read
+registers, up to +61% on a 0.287 ns stage from ``u_factor_bank_0.dout[45]`` into lane 0.
+
+Across all groups a net reads about 0.01 ns slow on the estimate. A logic path has 24 stages on
+average, which is in line with its +0.23 ns shift along the data path.
 
 Stage margins
 -------------
@@ -69,30 +116,29 @@ Stage margins
 Each stage's WNS is the last one its log records after the stage's own repair (setup, slow
 corner). Placement reports it with ``report_worst_slack`` and the later stages with their
 ``SLACK`` lines. A stage holds its margin when its WNS is at least the margin, and the routed,
-extracted WNS (+0.329 ns, after fill) may fall below the stage's WNS by no more than the
-margin.
+extracted WNS (+0.787 ns in the final stage's log) may fall below the stage's WNS by no more
+than the margin.
 
 ==============  =========  ======  ====  ==============  ======
 Stage           WNS (ns)   Margin  Held  Drop to routed  Within
 ==============  =========  ======  ====  ==============  ======
-placement       +0.507     0.60    no    0.178           yes
-clock_tree      +0.268     0.60    no    -0.061          yes
-global_route    +0.292     0.05    yes   -0.037          yes
-detailed_route  +0.329     0.00    yes   0.000           yes
+placement       +0.861     0.60    yes   0.074           yes
+clock_tree      +0.860     0.60    yes   0.073           yes
+global_route    +0.743     0.05    yes   -0.044          yes
+detailed_route  +0.787     0.00    yes   0.000           yes
 ==============  =========  ======  ====  ==============  ======
 
-The routed slack never falls below a stage estimate by more than its margin. Placement and
-the clock tree do not hold their own 0.60 ns margins, and both misses are SRAM read paths. The
-macro access alone takes 6.76 to 6.78 ns after derating. After the tree the macro clock pin
-still arrives about 0.3 ns later than the capture flop's clock (2.904 ns against 2.589 ns on
-``u_factor_bank_6``), which leaves +0.268 ns. Clocking the macros early from the tree would
-recover this, and the check stays failing until a layout run does so.
+Every stage on 236f80f holds its own margin, and the routed slack falls at most 0.074 ns below
+a stage's slack.
 
 Failure on bad inputs
 ---------------------
 
 Each case below ran once on a copy outside the tree, which was then removed. Exit 1 is a
-missed target and exit 2 a check that could not run.
+missed target and exit 2 a check that could not run. The first fourteen cases ran on the
+layout of 2a8bc56, before the net report was added, and the code that detects them is
+unchanged. The
+last four ran with ``--tables`` on altered copies of this run's tables.
 
 ==========================================================  ====  ======================================
 Input                                                       Exit  Message
@@ -111,16 +157,27 @@ SPEF named but missing                                      2     parasitics mis
 extraction rules missing                                    2     extraction rules missing
 OpenROAD ended by a signal during a run                     2     timing run failed (exit -15)
 time-out of 20 s                                            2     timing run exceeded 20 s
+estimate points table with an arrival of ``n/a``            2     unparsed line 20000
+points tables with the crossbar and lane names changed      2     no operand crossbar nets
+points tables with the broadcast registers renamed          2     no pivot broadcast paths
+points tables missing (tables of an earlier run)            2     timing table missing
 ==========================================================  ====  ======================================
 
 Not checked
 -----------
 
 - The sign-off SPEF. Its slack at the slow corner is in the sign-off record.
+- The gap between the two extractions. This check's extraction reads +0.881 ns where the final
+  stage's log reads +0.787 ns from the router's extraction, and the margins use the latter.
 - The fast corner, hold, the shift mode and TNS.
+- Clock nets in the net report, which covers data path stages only. The clock's share is in the
+  shift up to the startpoint.
 - The estimate on the netlists that placement and the clock tree actually timed. The
   correlation times the final netlist, so the hold buffers, diodes and repairs made after those
   stages are in it.
 - The global routing estimate (``--estimate global_routing``). OpenROAD's global router was
-  still in maze routing after 17 minutes on this layout, with the detailed routes dropped in its
-  session only, so that run was stopped and the option has not been seen to finish.
+  still in maze routing after 17 minutes on the layout of 2a8bc56, with the detailed routes
+  dropped in its session only, so that run was stopped and the option has not been seen to
+  finish.
+- The timing script's own stop when it finds no pivot broadcast register. It needs a full run on
+  a netlist without them and was not run.

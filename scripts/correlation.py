@@ -23,6 +23,19 @@ ROUTED_SLACK = ("final.log", re.compile(r"^SLACK extracted slow setup (\S+) tns"
 FINAL_DEF_HASH = re.compile(r"^wrote \S*final\.def sha256=([0-9a-f]{64})\b")
 MARGIN_LINE = re.compile(r"^set setup_margin\((\w+)\) (\S+)")
 
+# NET GROUPS
+# A stage takes the group of the paths through it, the crossbar ahead of the broadcast
+LANE = re.compile(r"^u_solver_core\.gen_lane\[\d+\]\.u_lane\.")
+ASSEMBLY = re.compile(r"^u_solver_core\.u_assembly\.")
+OPERAND_XBAR = re.compile(r"^u_solver_core\.u_operand_xbar\.")
+FACTOR_BANK = re.compile(r"^u_factor_bank_\d+\.")
+BROADCAST_END = r"^u_solver_core\.(u_factor_seq\.(r_stage|rbus)_|gen_lane\[\d+\]\.u_lane\.rbus_)[^/]*/D$"
+GROUPS = ["operand crossbar", "pivot broadcast", "rest"]
+
+# Relative differences are taken against at least 10 ps, since a port's first stage can be
+# a bare wire of almost no delay
+RELATIVE_FLOOR = 0.010
+
 TIMING_TCL = """\
 set_thread_count {threads}
 
@@ -58,6 +71,60 @@ proc write_paths {{file_name path_ends}} {{
   close $file
 }}
 
+# The path points start after the launch register's clock arc, which is read from the graph
+proc launch_arc {{pin edge}} {{
+  set property [expr {{$edge eq "^" ? "delay_max_rise" : "delay_max_fall"}}]
+  foreach timing_edge [get_timing_edges -to $pin] {{
+    if {{[get_property [get_property $timing_edge from_pin] is_register_clock]}} {{
+      return [get_property $timing_edge $property]
+    }}
+  }}
+  return -
+}}
+
+set path_number 0
+proc write_points {{file_name mode path_ends}} {{
+  set file [open $file_name $mode]
+  foreach path_end $path_ends {{
+    set number [incr ::path_number]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set startpoint [get_full_name [get_property $path_end startpoint]]
+    set first 1
+    foreach point [get_property $path_end points] {{
+      set pin [get_property $point pin]
+      set edge [$point edge]
+      set role other
+      set net -
+      set launch -
+      if {{[$pin is_driver]}} {{
+        set role driver
+        set net_object [$pin net]
+        set net [expr {{$net_object eq "NULL" ? [get_full_name $pin] : [get_full_name $net_object]}}]
+      }} elseif {{[$pin is_load]}} {{
+        set role load
+      }}
+      if {{$first && ![$pin is_top_level_port]}} {{
+        set launch [launch_arc $pin $edge]
+      }}
+      set first 0
+      puts $file [join [list $number $endpoint $startpoint [get_full_name $pin] $role $edge \\
+        [format %.6f [get_property $point arrival]] $net $launch] "\\t"]
+    }}
+  }}
+  close $file
+}}
+
+# Pivot broadcast registers, timed whether or not they are among the worst endpoints
+set broadcast_ends {{}}
+foreach pin [all_registers -data_pins] {{
+  if {{[regexp {{{broadcast}}} [get_full_name $pin]]}} {{
+    lappend broadcast_ends $pin
+  }}
+}}
+if {{[llength $broadcast_ends] == 0}} {{
+  error "no pivot broadcast registers"
+}}
+
 # EXTRACTED WIRES
 {parasitics}
 puts [format "WNS extracted %.3f" [worst_slack -max]]
@@ -76,13 +143,21 @@ set endpoints {{}}
 foreach path_end $worst {{
   lappend endpoints [get_property $path_end endpoint]
 }}
+# Path ends last only until the next search, so each set is written before the next is found
+write_points {work}/extracted_points.tsv w $worst
+write_points {work}/extracted_points.tsv a [find_timing_paths -to $broadcast_ends -path_delay max \\
+  -group_path_count [llength $broadcast_ends] -endpoint_path_count 1]
 
 # ESTIMATED WIRES
 # The same endpoints, timed on the estimate that the flow repairs against
 {estimate}
 puts [format "WNS estimate %.3f" [worst_slack -max]]
-write_paths {work}/estimate.tsv [find_timing_paths -to $endpoints -path_delay max \\
+set estimated [find_timing_paths -to $endpoints -path_delay max \\
   -group_path_count [llength $endpoints] -endpoint_path_count 1]
+write_paths {work}/estimate.tsv $estimated
+write_points {work}/estimate_points.tsv w $estimated
+write_points {work}/estimate_points.tsv a [find_timing_paths -to $broadcast_ends -path_delay max \\
+  -group_path_count [llength $broadcast_ends] -endpoint_path_count 1]
 puts "TIMING DONE"
 """
 
@@ -200,7 +275,7 @@ def run_timing(args, tables):
             layout=os.path.abspath(args.layout), sdc=os.path.abspath(args.sdc),
             parasitics=parasitics,
             estimate=GLOBAL_ROUTE_TCL if args.estimate == "global_routing" else "estimate_parasitics -placement",
-            paths=args.paths, last=args.paths - 1, work=tables))
+            paths=args.paths, last=args.paths - 1, broadcast=BROADCAST_END, work=tables))
     log_path = os.path.join(args.work, "timing.log")
     with open(log_path, "w") as log:
         try:
@@ -295,6 +370,123 @@ def check_correlation(args, tables):
     return passed
 
 
+# NETS
+def path_group(startpoint, endpoint):
+    if OPERAND_XBAR.match(startpoint) or OPERAND_XBAR.match(endpoint) \
+            or (FACTOR_BANK.match(startpoint) and (LANE.match(endpoint) or ASSEMBLY.match(endpoint))):
+        return "operand crossbar"
+    if re.match(BROADCAST_END, endpoint):
+        return "pivot broadcast"
+    return "rest"
+
+
+def read_points(path):
+    paths = []
+    with open(require_file(path, "timing table")) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != 9 or fields[4] not in ("driver", "load") or fields[5] not in ("^", "v"):
+                    raise ValueError
+                path_number = int(fields[0])
+                arrival = float(fields[6])
+                launch = None if fields[8] == "-" else float(fields[8])
+            except ValueError:
+                raise CheckError(f"unparsed line {number} in {path}")
+            if not paths or paths[-1][0] != path_number:
+                paths.append((path_number, fields[1], fields[2], []))
+            paths[-1][3].append((fields[3], fields[4], fields[5], arrival, fields[7], launch))
+    if not paths:
+        raise CheckError(f"no paths in {path}")
+    return paths
+
+
+# A stage is a driving arc and its wire to one load. Its key holds both transitions, so
+# the estimate and extraction are compared on the same arcs.
+def read_stages(path):
+    stages = {}
+    endpoints = set()
+    for number, endpoint, startpoint, points in read_points(path):
+        roles = [point[1] for point in points]
+        if len(points) % 2 or roles != ["driver", "load"] * (len(points) // 2):
+            raise CheckError(f"path {number} in {path} does not alternate driver and load pins")
+        group = path_group(startpoint, endpoint)
+        endpoints.add(endpoint)
+        for index in range(0, len(points), 2):
+            driver, load = points[index], points[index + 1]
+            wire = load[3] - driver[3]
+            if index > 0:
+                source, source_edge = points[index - 1][0], points[index - 1][2]
+                arc = driver[3] - points[index - 1][3]
+            elif driver[5] is not None:
+                source, source_edge, arc = "clock", "^", driver[5]
+            elif "/" not in driver[0]:
+                source, source_edge, arc = "port", "^", 0.0
+            else:
+                raise CheckError(f"path {number} in {path} has no launch arc at {driver[0]}")
+            key = (source, source_edge, driver[0], load[0], load[2])
+            if key in stages:
+                stages[key][3].add(group)
+            else:
+                stages[key] = (arc + wire, wire, driver[4], {group})
+    return stages, endpoints
+
+
+def report_nets(args, tables):
+    worst = read_table(os.path.join(tables, "extracted.tsv"))
+    extracted, broadcast = read_stages(os.path.join(tables, "extracted_points.tsv"))
+    estimate, _ = read_stages(os.path.join(tables, "estimate_points.tsv"))
+    broadcast = {endpoint for endpoint in broadcast if re.match(BROADCAST_END, endpoint)}
+    if not broadcast:
+        raise CheckError("no pivot broadcast paths in the extracted points")
+
+    # Each net counts once, at the load where the two part most
+    nets = {}
+    for key, (stage, wire, net, groups) in extracted.items():
+        if key not in estimate:
+            continue
+        estimated_stage, estimated_wire, _, estimated_groups = estimate[key]
+        difference = estimated_stage - stage
+        group = next(name for name in GROUPS if name in groups | estimated_groups)
+        entry = (difference, difference / max(stage, RELATIVE_FLOOR), stage, estimated_stage,
+                 wire, estimated_wire, key[2], key[3], group)
+        if net not in nets or abs(difference) > abs(nets[net][0]):
+            nets[net] = entry
+    if not nets:
+        raise CheckError("no stage is timed on both the estimate and extraction")
+
+    def show(net, entry):
+        difference, relative, stage, estimated_stage, wire, estimated_wire, driver, load, _ = entry
+        print(f"  {net}  {driver} -> {load}")
+        print(f"      stage {stage:.3f} -> {estimated_stage:.3f} ns ({100 * relative:+.1f}%), "
+              f"wire {wire:.3f} -> {estimated_wire:.3f} ns")
+
+    net_names = {entry[2] for entry in extracted.values()}
+    within = sum(1 for endpoint in broadcast if endpoint in worst)
+    print(f"NETS {len(nets)} of {len(net_names)} nets on the extracted paths have the same stage on the "
+          f"estimate, {args.estimate} estimate against extraction")
+    print(f"NETS pivot broadcast timed at its {len(broadcast)} register inputs, {within} of them "
+          f"among the {len(worst)} worst endpoints")
+    print(f"{'group':18s} {'nets':>6s} {'mean|e|':>8s} {'mean e':>8s} {'mean d, ns':>10s}")
+    for group in GROUPS:
+        members = sorted(((net, entry) for net, entry in nets.items() if entry[8] == group),
+                         key=lambda item: -abs(item[1][0]))
+        if not members:
+            raise CheckError(f"no {group} nets on the timed paths (instance names changed?)")
+        relatives = [entry[1] for _, entry in members]
+        print(f"{group:18s} {len(members):6d} {100 * statistics.mean(abs(r) for r in relatives):7.2f}% "
+              f"{100 * statistics.mean(relatives):7.2f}% "
+              f"{statistics.mean(entry[0] for _, entry in members):+10.3f}")
+        for net, entry in members[:3]:
+            show(net, entry)
+    print("NETS worst by difference")
+    for net, entry in sorted(nets.items(), key=lambda item: -abs(item[1][0]))[:5]:
+        show(net, entry)
+    print("NETS worst by relative difference")
+    for net, entry in sorted(nets.items(), key=lambda item: -abs(item[1][1]))[:5]:
+        show(net, entry)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", choices=["all", "correlation", "margins"], default="all")
@@ -330,11 +522,12 @@ def main():
             tables = args.tables
             if tables is None:
                 tables = os.path.abspath(args.work)
-                for table in ("extracted.tsv", "estimate.tsv"):
+                for table in ("extracted.tsv", "estimate.tsv", "extracted_points.tsv", "estimate_points.tsv"):
                     if os.path.exists(os.path.join(tables, table)):
                         os.remove(os.path.join(tables, table))
                 run_timing(args, tables)
             passed &= check_correlation(args, tables)
+            report_nets(args, tables)
     except CheckError as error:
         print(f"ERROR {error}")
         return 2
