@@ -252,13 +252,16 @@ signoff-early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 ci: test-model signoff-function bench-lanes place check-floorplan signoff-early gds check-layout equivalence \
-  four-state scan-shift
+  handoff four-state scan-shift
 
-# The sign-off command and the project's own checks all run; any failure fails the target.
+# The sign-off command and the project's own checks all run; any failure fails the target. A
+# release passes SIGNOFF_FLAGS='--release --record'.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff || status=1; \
 	exit $$status
 
 # Small copy of the placed layout for the README
