@@ -143,12 +143,13 @@ SRAM clock lead (settings)   0.60 ns                     The placement margin, s
                                                          them (plan, section SRAM timing). The leads came
                                                          out at 0.59 to 0.79 ns.
 Strap pitches                Metal4 30.24 um, Metal5     TopMetal1 carries the supply pins (plan, section
-(``flow/block/pdn.tcl``)     60.48 um, TopMetal1         Power grid). The Metal4 pitch halves the worst
-                             120.96 um, SRAM Metal5      drop of a 60 um pitch (4.9% to 2.3% at default
-                             20.16 um                    activity), a comparison that has no run record.
-                                                         The grid drops 0.08% from the chip's landings
-                                                         (run record *IR drop at the chip's feed points,
-                                                         extra DRC rules and fill*).
+(``flow/block/pdn.tcl``)     60.48 um, TopMetal1         Power grid). With the workload's activity fed
+                             120.96 um, SRAM Metal5      at the chip's landings the grid drops 0.82 mV
+                             20.16 um                    (0.07%) of the block's 12 mV; the default
+                                                         activity reads 2.0 to 2.4% from a hot spot the
+                                                         workload never makes (run record *Static IR
+                                                         drop by activity and feed point*). A 60 um
+                                                         Metal4 pitch was never built.
 Electrical margin            15% on capacitance and      Sign-off extracts the slow corner at maximum RC,
 (``flow/route.tcl``)         slew                        about a tenth above the extraction rules of the
                                                          flow. No run record measured it.

@@ -354,15 +354,20 @@ y = 180 + 200k um. That makes 348 VDD and 319 VSS landings of 6 x 6 um.
 
 Static IR drop must stay within 3% on each rail, counted from the chip's supply to the cells.
 The chip's grid and the block's grid share this budget, since their drops add. The block draws
-about 100 mA (119.6 mW on the workload at the typical corner). Each TopMetal2 strap of a rail
-then carries about 8.3 mA, spread over the 3.54 mm of block it crosses. At 14.5 mohm per square
-a 10 um strap fed at both ends drops 5.3 mV (0.44%) at its middle. We give the block 1%
+about 100 mA (119.0 mW on the workload at the typical corner, 1.20 V). Each TopMetal2 strap of a
+rail then carries about 8.3 mA, spread over the 3.54 mm of block it crosses. At 14.5 mohm per
+square a 10 um strap fed at both ends drops 5.3 mV (0.44%) at its middle. We give the block 1%
 (12 mV) below the landings and leave 2% to the chip's TopMetal2 grid and supply path. Between
 two landings 200 um apart a TopMetal1 strap drops only about 26 uV, so a coarser chip grid
-would change the block's figure little. The drop is computed with the activity of the workload
-run. With the landings above it is 0.94 mV (0.08%) on VSS and 0.87 mV (0.07%) on VDD, both
-near the middle of the die (run record IR drop at the chip's feed points, extra DRC rules and
-fill).
+would change the block's figure little.
+
+The drop is computed with the activity of the workload run. The timer's default activity puts
+a hot spot into the reciprocal unit near the east edge that the workload never makes, and then
+reads 2.0% on VDD and 2.4% on VSS. With the workload and the landings above, the drop is
+0.813 mV (0.068%) on VDD, at the root buffer of ``fabric_clk`` on the south edge, and 0.782 mV
+(0.065%) on VSS (sign-off run ``signoff_lead``). The Metal4 straps at 30.24 um therefore leave
+more than 11 mV of the block's share, and we keep them (run record Static IR drop by activity
+and feed point).
 
 The kit's density rules ask for 35% to 60% of every metal from Metal1 to Metal5, 25% to 70% of
 TopMetal1 and 35% to 55% of Activ over the die, and at least 25% in any 800 x 800 um window.

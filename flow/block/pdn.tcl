@@ -3,8 +3,8 @@
 # straps. TopMetal2 stays empty for the chip's power.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# The Metal1 rails carry most of the drop, so the Metal4 straps that tap them stand close
-# together: at a 60 um pitch the worst drop was 4.9%, at 30 um 2.3% (default activity).
+# Metal4 straps tap the Metal1 rails every 30 um. At the workload's activity, fed at the chip's
+# landings, the worst drop is 0.82 mV (0.07%), well inside the block's 12 mV (1%) share.
 add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch 30.24 -offset 15.12
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 60.48 -offset 20.16
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 120.96 -offset 40.32
