@@ -5,3 +5,6 @@ place_lanes4,443e5da,placement,4,,5064030,0.507,0.000,,,,"die 3538.08 x 2358.72 
 route_first,2a8bc56,GDS and sign-off,4,149627,5265765,0.137,0.000,0.102,0,0,"sign-off: 28 checks pass; open: mutants (25 of 30), record; extracted slack at slow +0.137 ns setup, fast hold +0.102 ns; 188,597 placed cells; 14.7 m of wire; power 119.6 mW on the workload; IR drop 0.07% fed over all TopMetal1 straps"
 sram_lead_first,691408b,GDS,4,149641,5240157,0.920,0.000,0.102,0,0,"SRAM clocks led 0.54 to 0.76 ns, clock wire estimate from the routed tree; placement +1.041, tree +0.845, global route +0.858; correlation 2.56%; sign-off fanout failed at 10 on one tree net (runs/sram_lead.rst)"
 sram_lead,236f80f,GDS and sign-off,4,148526,5268964,0.693,0.000,0.120,0,0,"sign-off figures (flow: +0.787 setup, +0.105 hold); RTL d238b66 (column order); leads 0.59 to 0.79 ns within the fanout limit; placement +0.861, tree +0.860, global route +0.743; margins held, correlation 3.03% (runs/sram_lead.rst, runs/signoff_lead.rst)"
+eco_tight,6198d8d,ECO on a copy of the routed database,4,,,0.000,0.000,0.089,0,0,"scratch constraints: core_clk 7.0 ns and 0.25 ns hold uncertainty; before: setup -0.053 (4 endpoints), hold -0.095 fast (23067 endpoints); three ECO rounds of 71251, 51 and 8 cell changes, all violations closed, no router DRC or antenna violation; 100 s (runs/eco.rst)"
+flow_block_split,3e62587,GDS,4,,,0.787,0.000,0.105,0,0,"flow scripts split into stages and flow/block, routing repair as a hook, ECO stage (no change needed); every stage DEF and final.def (39282d08) equal to those of 236f80f; flow figures, extraction of the flow; floorplan to final about 6 minutes"
+ir_activity,c3ba713,IR analysis of the routed layout of 236f80f,4,,,,,,,,"OpenROAD drop analysis, typical corner 1.20 V: default activity 2.01% VDD / 2.37% VSS at the block pins (317 mW), 2.05% / 2.46% at the chip's landings; workload activity 0.067% / 0.061% at the pins, 0.068% / 0.065% at the landings (120 mW), sign-off 0.068% / 0.065%; the router's own analysis reads 0.166% / 0.157% with the workload (runs/ir_analysis.rst)"
