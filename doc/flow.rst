@@ -93,7 +93,7 @@ netlist        ``6_final.v``                           Routed netlist for the eq
 check-layout   ``check_layout.log``                    Constraints, macros, supplies, routes, router
                                                        DRC and extracted slack.
 handoff        ``handoff/``                            Abstract, netlist, SPEF, and a timing model
-                                                       and SDC per corner.
+                                                       and SDC per mode and corner, each read back.
 gds            ``merged.gds``, ``final.gds``           The kit's cell and SRAM layouts merged in,
                                                        then density fill in the top cell.
 =============  ======================================  ==============================================

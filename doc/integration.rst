@@ -2,10 +2,13 @@ Whakatane-LDL integration notes
 ===============================
 
 Whakatane-LDL goes into the chip as one hard block with its supply pins on TopMetal1 and every
-signal pin on the south edge. The chip routes over it on TopMetal2 only. The figures below are
-those of the routed layout of commit 2a8bc56 (runs ``route_first`` and ``signoff_first``) and
-change with every layout. The die size is the current outline, which is fixed only at RTL
-freeze.
+signal pin on the south edge. The chip routes over it on TopMetal2 only. The outline is fixed
+since RTL freeze at 3,538.08 x 2,358.72 um.
+
+The figures below are those of the routed layout of commit 236f80f, built again by the flow of
+commit e447862 (``final.def`` SHA-256 39282d08..., the layout of sign-off run
+``signoff_lead``), and of the views that ``make handoff`` wrote from it at e447862. They change
+with every layout.
 
 Views
 -----
@@ -122,10 +125,10 @@ to east:
 Ports                               Pins   x of the pin centres (um)
 ==================================  =====  ===================================
 ``s_axis_*``                        75     1,148.64 to 1,219.68
-``fabric_rst_n``, ``fabric_clk``    2      1,239.84 and 1,240.80
-``m_axis_*``                        75     1,580.64 to 1,651.68
-``core_clk``, ``core_rst_n``        2      1,671.84 and 1,672.80
-``status_*``                        7      1,715.04 to 1,720.80
+``fabric_clk``, ``fabric_rst_n``    2      1,239.84 and 1,240.80
+``m_axis_*``                        75     1,252.32 to 1,407.84
+``core_clk``, ``core_rst_n``        2      1,668.00 and 1,672.80
+``status_*``                        7      1,710.24 to 1,720.80
 ``scan_*``                          34     1,732.32 to 1,912.80
 ==================================  =====  ===================================
 
@@ -206,21 +209,31 @@ Clocks and resets
 
 The clocks, their relation and the reset behaviour are given in the specification, sections
 Ports, Clocks and Resets. The two clocks are asynchronous, and every crossing is inside the
-block. The chip balances its own clock tree against the block's insertion delay,
-which the timing views give from the clock pin to the register clock pins:
+block. The chip balances its own clock tree against the block's insertion delay, which the
+timing views give from the clock pin to the clock pins of the registers and SRAMs:
 
-===============  ==============  =====================  =====================
-Clock            Pin load, slow  Insertion, slow (ns)   Insertion, fast (ns)
-===============  ==============  =====================  =====================
-``core_clk``     0.085 pF        1.89 to 2.33           0.82 to 1.02
-``fabric_clk``   0.066 pF        0.90 to 1.00           0.41 to 0.45
-===============  ==============  =====================  =====================
++----------------+----------------+----------------------+----------------------+--------------------+
+| Clock          | Pin load, slow | Insertion, slow (ns) | Insertion, fast (ns) | Minimum period,    |
+|                |                |                      |                      | slow and fast (ns) |
++================+================+======================+======================+====================+
+| ``core_clk``   | 0.117 pF       | 1.14 to 2.17         | 0.50 to 0.95         | 6.671 and 2.932    |
++----------------+----------------+----------------------+----------------------+--------------------+
+| ``fabric_clk`` | 0.021 pF       | 1.00 to 1.04         | 0.47 to 0.49         | 7.150 and 3.112    |
++----------------+----------------+----------------------+----------------------+--------------------+
 
-The insertion delays are for a rising edge with an ideal slew at the pin. Each reset is
-synchronized inside its own domain. The constraints bound the path from each reset port to the
-clear pins of the synchronizers at 7.84 ns and leave hold out, so the chip needs no timing
-relation for the resets beyond the minimum length of the specification, section Release and
-minimum length.
+The insertion delays are for a rising edge with an ideal slew at the pin. The low end of
+``core_clk`` lies at the SRAM clock pins, which the tree drives early on purpose. The minimum
+period is that of the block's worst internal path with the setup uncertainty of 0.24 ns, so at
+slow ``core_clk`` keeps 1.169 ns of its 7.84 ns and ``fabric_clk`` 2.850 ns of its 10 ns.
+
+Each reset is synchronized inside its own domain. The constraints bound the path from each
+reset port to the clear pins of the synchronizers at 7.84 ns and leave hold out, so the chip
+needs no timing relation for the resets beyond the minimum length of the specification,
+section Release and minimum length. A timing view cannot carry such a bound. In the functional
+views each reset has only the recovery check of the clear pins it reaches, as a setup arc, and
+no hold arc. At slow that is -0.238 ns against ``core_clk`` for ``core_rst_n``, and 1.886 ns
+against ``fabric_clk`` and 0.832 ns against ``core_clk`` for ``fabric_rst_n``. The chip can
+leave the reset inputs unclocked, and these arcs then check nothing.
 
 Scan and modes
 --------------
@@ -228,17 +241,30 @@ Scan and modes
 The modes and the use of ``scan_en`` and ``scan_mode`` are given in the specification, section
 Test mode. The chains are:
 
-=========  ==============  ====================  =====================================
-Chains     Clock           Flops per chain       Ports
-=========  ==============  ====================  =====================================
-0 to 14    ``core_clk``    1,920 or 1,921        ``scan_in[c]`` to ``scan_out[c]``
-15         ``fabric_clk``  1,294                 ``scan_in[15]`` to ``scan_out[15]``
-=========  ==============  ====================  =====================================
++-----------+----------------+----------------------+---------------------------------------+
+| Chains    | Clock          | Flops per chain      | Ports                                 |
++===========+================+======================+=======================================+
+| 0 to 14   | ``core_clk``   | 1,925 or 1,926       | ``scan_in[c]`` to ``scan_out[c]``     |
++-----------+----------------+----------------------+---------------------------------------+
+| 15        | ``fabric_clk`` | 1,294                | ``scan_in[15]`` to ``scan_out[15]``   |
++-----------+----------------+----------------------+---------------------------------------+
 
-In use the chip must tie ``scan_en`` and ``scan_mode`` low. The timing views hold both at 0, so
-they have no arcs on these two pins. The chain ends are timed in functional mode like the other
-ports of their clock, and the views carry them. Shift mode (``constraints/shift.sdc``) has no
-view of its own, so the chip times it flat from the netlist and the SPEF.
+In use the chip must tie ``scan_en`` and ``scan_mode`` low. The functional views
+(``whakatane_ldl_func_slow`` and ``whakatane_ldl_func_fast``) hold both at 0, so they have no
+arcs on these two pins. The chain ends are timed in functional mode like the other ports of
+their clock, and these views carry them.
+
+Shift mode has views of its own (``whakatane_ldl_shift_slow`` and ``whakatane_ldl_shift_fast``).
+They are written from ``constraints/shift.sdc``, which holds ``scan_en`` and ``scan_mode`` at 1,
+runs both clocks at 40 ns (25 MHz) and gives every port a budget of 10 ns. With ``scan_mode`` at
+1 the resets bypass their synchronizers and reach every clear pin, so in the shift views each
+reset has a setup and a hold arc (recovery and removal) against its clocks. Every other arc of a
+shift view, the chain ends included, equals that of the functional view of the same corner
+within 0.001 ns, because the checks at a flop's data and scan inputs do not depend on
+``scan_en``. Only the minimum period of ``core_clk`` at fast differs, 2.926 ns against
+2.932 ns. Neither mode has an arc on ``scan_en`` or ``scan_mode``, since both views hold
+them. The chip times the scan enable itself from the netlist and the SPEF where its test
+clocking needs it.
 
 Port timing
 -----------
@@ -246,61 +272,115 @@ Port timing
 The port budgets are given in the specification, section Ports, counted from the mean clock
 arrival at the port registers. The block's constraints add the following.
 
-==============================  ===================================================================
-Item                            Value
-==============================  ===================================================================
-Minimum delays                  0 ns on every input and output with a budget
-Chain ends 0 to 14              ``core_clk``, 3.5 ns in and out
-Chain ends 15                   ``fabric_clk``, 4.5 ns in and 5.0 ns out
-Resets                          7.84 ns to the synchronizers, no hold check
-Drive and load                  ``sg13g2_buf_4`` on every input, 10 fF on every port
-==============================  ===================================================================
++--------------------------------+---------------------------------------------------------------------+
+| Item                           | Value                                                               |
++================================+=====================================================================+
+| Minimum delays                 | 0 ns on every input and output with a budget                        |
++--------------------------------+---------------------------------------------------------------------+
+| Chain ends 0 to 14             | ``core_clk``, 3.5 ns in and out                                     |
++--------------------------------+---------------------------------------------------------------------+
+| Chain ends 15                  | ``fabric_clk``, 4.5 ns in and 5.0 ns out                            |
++--------------------------------+---------------------------------------------------------------------+
+| Resets                         | 7.84 ns to the synchronizers, no hold check                         |
++--------------------------------+---------------------------------------------------------------------+
+| Drive and load                 | ``sg13g2_buf_4`` on every input, 10 fF on every port                |
++--------------------------------+---------------------------------------------------------------------+
 
 The timing views state the same boundary at the block's pins, with the block's insertion delay
 included, so the chip times its side against them directly. The worst figures per group are
-below, with 10 fF on each output, an ideal input slew and times from the clock edge at the
-block's own clock pin. A negative setup means that the data may arrive after that edge.
+below, read from the functional views. They hold for 10 fF on each output and an ideal slew at
+the clock and data pins, and they count from the clock edge at the block's own clock pin. A
+negative setup means that the data may arrive after that edge. The arcs carry neither clock
+uncertainty nor OCV derate.
 
-==============================  =================  =================  =================  =================
-Ports                           Setup, slow (ns)   Hold, slow (ns)    Setup, fast (ns)   Hold, fast (ns)
-==============================  =================  =================  =================  =================
-Stream inputs (75)              1.217              0.422              0.461              0.185
-``scan_in[0]`` to ``[14]``      -0.483             1.392              -0.245             0.636
-``scan_in[15]``                 0.086              0.243              -0.017             0.160
-==============================  =================  =================  =================  =================
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
+| Ports                          | Setup, slow (ns)  | Hold, slow (ns)   | Setup, fast (ns)  | Hold, fast (ns)   |
++================================+===================+===================+===================+===================+
+| Stream inputs (75)             | 1.405             | 0.307             | 0.559             | 0.146             |
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
+| ``scan_in[0]`` to ``[14]``     | -0.544            | 1.181             | -0.277            | 0.520             |
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
+| ``scan_in[15]``                | 0.297             | -0.060            | 0.055             | 0.053             |
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
 
-==============================  =============================  =============================
-Ports                           Clock to output, slow (ns)     Clock to output, fast (ns)
-==============================  =============================  =============================
-Stream outputs (75)             1.699 to 2.291                 0.740 to 0.996
-``status_*``                    3.265 to 3.757                 1.378 to 1.593
-``scan_out[0]`` to ``[14]``     2.932 to 3.970                 1.236 to 1.664
-``scan_out[15]``                1.918 to 2.030                 0.849 to 0.901
-==============================  =============================  =============================
+Each clock-to-output range runs from the shortest early time to the longest late time of the
+group.
+
++--------------------------------+-------------------------------+-------------------------------+
+| Ports                          | Clock to output, slow (ns)    | Clock to output, fast (ns)    |
++================================+===============================+===============================+
+| Stream outputs (75)            | 1.973 to 2.729                | 0.870 to 1.190                |
++--------------------------------+-------------------------------+-------------------------------+
+| ``status_*``                   | 3.003 to 3.503                | 1.282 to 1.475                |
++--------------------------------+-------------------------------+-------------------------------+
+| ``scan_out[0]`` to ``[14]``    | 2.996 to 4.414                | 1.253 to 1.824                |
++--------------------------------+-------------------------------+-------------------------------+
+| ``scan_out[15]``               | 2.332 to 2.475                | 1.010 to 1.078                |
++--------------------------------+-------------------------------+-------------------------------+
+
+The arcs include the insertion delay only when the chip propagates its clocks. With ideal
+clocks OpenSTA takes the block's clock tree path out of every arc.
+
+In shift mode at 25 MHz the chain ends keep the arcs above, and setup is far from binding. A
+chain output is valid at most 4.414 ns after the edge at slow, which leaves the chip about
+35.6 ns to its capture register. Hold binds at any shift rate, because the block's insertion
+delay is longer than the path from the pin to the first flop of each chain. The chip must keep
+each of ``scan_in[0]`` to ``[14]`` stable until 1.181 ns after ``core_clk`` reaches the block's
+pin at slow (0.520 ns at fast). A reset that the test sequence changes must meet the arcs of
+the shift views, given as the worst over both clocks:
+
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
+| Reset, shift views             | Setup, slow (ns)  | Hold, slow (ns)   | Setup, fast (ns)  | Hold, fast (ns)   |
++================================+===================+===================+===================+===================+
+| ``core_rst_n``                 | 5.008             | 0.622             | 2.006             | 0.312             |
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
+| ``fabric_rst_n``               | 3.846             | -0.645            | 1.534             | -0.216            |
++--------------------------------+-------------------+-------------------+-------------------+-------------------+
 
 Note that some stream inputs reach their first cell through a long wire, so their pin load
-in the views is up to 0.30 pF (``s_axis_tdata``), against a median of 0.12 pF over all inputs.
-The chip's drivers must be sized for it.
+in the views is up to 0.301 pF (``s_axis_tdata[45]``), with 20 inputs above 0.2 pF against a
+median of 0.116 pF over all 97 inputs. The chip's drivers must be sized for it.
 
 Status of the figures
 ---------------------
 
 * The views, the outline, the pins, the straps and the keep-out are read from the routed layout
-  of commit 2a8bc56. The outline is the current one and not yet fixed.
-* The SPEF and the timing views come from the platform's single extraction corner. Sign-off
-  extracts the slow corner at maximum RC, which put the worst internal setup path 0.19 ns
-  lower than this extraction (the first sign-off run record). The views have not been compared
-  with sign-off's extraction at the ports.
-* The views carry no OCV derate and no clock uncertainty. The block's own timing uses 5% on
-  cells and wires and 0.24 ns (setup) and 0.05 ns (hold) of uncertainty, and the chip applies
-  its own on top of the views.
-* The router leaves the clock-to-clock exceptions of the crossings out of the views and warns
-  that they may then be too tight.
+  of commit 236f80f as the flow of commit e447862 builds it. The views come from one run of
+  ``make handoff`` at e447862, which built and read back all ten in 63 s on four threads and
+  rebuilt no layout stage. The outline is fixed since RTL freeze.
+* The SPEF and the timing views come from the platform's single extraction,
+  ``rcx_patterns.rules`` at its nominal corner, and carry no fill. Sign-off extracts the slow
+  corner at maximum RC, which on this layout put the worst internal setup path 0.094 ns lower
+  (+0.693 ns in run ``signoff_lead`` against +0.787 ns on the flow's extraction). The views
+  have not been compared with sign-off's extraction at the ports.
+* The views carry no OCV derate. The block's own timing uses 5% on cells and wires, and the
+  chip applies its own derates on top of the views.
+* The SDC files keep the block's clock uncertainty of 0.24 ns (setup) and 0.05 ns (hold). In
+  the timing views the setup uncertainty shows only in the minimum period of each clock, and
+  the port arcs carry none.
+* The router leaves every exception with ``-to`` or ``-through`` out of the timing views and
+  warns that the model may then be too tight, in the log of each of the four view sessions of
+  this run. These are the clock-crossing exceptions of each mode. Every data port has arcs against
+  its own clock only, so the missing exceptions touch no port arc.
 * The IR drop figure is weak until the chip's feed points are known (see IR drop).
 
-On this layout the netlist, the SPEF and each corner's SDC, read into OpenSTA, give the same
-worst slack as the router (setup +0.329 ns and hold +0.251 ns at slow, hold +0.101 ns at fast).
-Both timing views load in OpenSTA, and every clock-to-output arc is faster in the fast view.
-The checks at the inputs do not all shrink, because the insertion delay shrinks with them. The
-hold of ``s_axis_tdata[36]``, for example, is -0.002 ns at slow and 0.035 ns at fast, so the
-chip checks hold against both views.
+We read the netlist, the SPEF and each functional SDC of this run into OpenSTA 3.1.0, in one
+session per corner with only that corner's Liberty. With the SDC files as written, which have
+no derate and no driving cell, the worst slack is +1.170 ns (setup) and +0.351 ns (hold) at slow
+and +0.135 ns (hold) at fast, as the router's view sessions logged (+1.169, +0.351 and
++0.135 ns). With the derates and the input drive of ``constraints/func.sdc`` put back, the
+worst slack is +0.788 ns (setup) and +0.281 ns (hold) at slow and +0.105 ns (hold) at fast,
+against the router's final figures of +0.787, +0.281 and +0.105 ns. Setup at fast reads
++3.099 ns against the router's +3.007 ns. Its worst path ends at ``scan_out[1]``, whose output
+delay counts from a reference register near the mean clock arrival. Each view's SDC takes the
+register of its own corner, and the router's two-corner session one register for both.
+
+Each timing view loads alone in OpenSTA. Through the slow functional view, with propagated
+clocks, ``s_axis_tvalid`` has +3.065 ns of setup slack, which is the flat +2.825 ns plus the
+0.24 ns of uncertainty that the view leaves out, and the clock-to-output times of
+``m_axis_tdata[27]`` and ``m_axis_tdata[43]`` are within 0.001 ns of the flat ones. A
+functional and a shift view loaded together make OpenSTA warn that their reset arcs differ,
+so the chip loads each mode in a session or scene of its own. Every clock-to-output arc is
+faster in the fast view. The checks at the inputs do not all shrink, because the insertion
+delay shrinks with them. The hold of 48 inputs grows at fast, that of ``s_axis_tdata[36]``
+for example from -0.006 ns at slow to 0.038 ns, so the chip checks hold against both views.
