@@ -640,6 +640,11 @@ are already in the output FIFO are delivered. After the reset the core writes on
 with code 7 (CUT) and tlast, as soon as the output FIFO has room. The host sees a RESULT
 whose tlast comes early, on a beat that reads as an ERROR header with code 7.
 
+A RESULT whose last beat is already in the output FIFO is delivered whole and gets no CUT
+beat. Its ``status_step_done`` pulse follows that write by up to two ``core_clk`` cycles, so a
+core reset asserted in those cycles removes the pulse, since the reset clears the status
+outputs at once. The host must not take a missing pulse as a missing RESULT.
+
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
