@@ -422,6 +422,11 @@ that stage's margin.
 | Detailed route  | 0      | Extracted slack with 5% OCV must be non-negative     |
 +-----------------+--------+------------------------------------------------------+
 
+The ECO stage after routing holds no margin of its own. It times both corners on extracted
+wires and repairs only what fails there: negative setup or hold slack, hold with the test
+inputs free, and broken slew, capacitance or fanout limits. On the released layout it found
+nothing to repair (run record ECO stage).
+
 The estimates use the platform's per-layer fit for signal wires. Clock wires are estimated at
 the layer values weighted by the share of this block's routed clock wire on each layer
 (Metal2 13%, Metal3 13%, Metal4 34%, Metal5 39%, TopMetal1 2%), which gives 1.00 ohm and

@@ -9,3 +9,4 @@ eco_tight,6198d8d,ECO on a copy of the routed database,4,,,0.000,0.000,0.089,0,0
 flow_block_split,3e62587,GDS,4,,,0.787,0.000,0.105,0,0,"flow scripts split into stages and flow/block, routing repair as a hook, ECO stage (no change needed); every stage DEF and final.def (39282d08) equal to those of 236f80f; flow figures, extraction of the flow; floorplan to final about 6 minutes"
 ir_activity,c3ba713,IR analysis of the routed layout of 236f80f,4,,,,,,,,"OpenROAD drop analysis, typical corner 1.20 V: default activity 2.01% VDD / 2.37% VSS at the block pins (317 mW), 2.05% / 2.46% at the chip's landings; workload activity 0.067% / 0.061% at the pins, 0.068% / 0.065% at the landings (120 mW), sign-off 0.068% / 0.065%; the router's own analysis reads 0.166% / 0.157% with the workload (runs/ir_analysis.rst)"
 signoff_closure,3e1a4bf,GDS and sign-off,4,148526,5268964,0.693,0.000,0.120,0,0,"clean clone, make gds then make signoff with --record -j 6: SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, tool row); density rules left to the chip; die area 8345340 um2 within the locked goal; ECO stage found nothing to repair; final.def 39282d08 as 236f80f; own checks all pass; correlation 3.03%; sign-off 2827 s, 53.8 min with own checks, 42.2 GB peak in use"
+release_1_0,3e1a4bf,GDS and release sign-off,4,148526,5268964,0.693,0.000,0.120,0,0,"signoff run --release on the build of signoff_closure: SIGNOFF FAIL, 29 passed, failed: mutants (25 of 30, bar 26); record 18 of 18 within 2%; 2833 s, 42.2 GB peak in use; not signed off"
