@@ -74,7 +74,8 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   placement, the floorplan and scan check, `signoff run --early` on the placed DEF, the clock
   tree, routing, the ECO stage, fill and GDS, the layout check, the equivalence of the routed
   netlist with the RTL, the hand-off views with their read-back, the four-state check and the
-  scan shift. In a clean clone with an empty HOME it passed in 24 minutes at c3ba713.
+  scan shift. In a clean clone with an empty HOME it passed in 24 minutes at c3ba713 and in
+  23 minutes at 6cfec04.
 - `make gds` builds the layout, stage by stage into `build/pnr`. From a clean clone it took
   9 minutes: synthesis 1, floorplan to final 3, the GDS merge and fill 5. A stage is redone when its inputs' content
   changes. `doc/flow.rst` describes the stages and what a next block supplies.
