@@ -176,7 +176,11 @@ as missing arcs. The script was corrected (commit 6478f3e) and ``make compare-vi
 passed.
 
 - Floorplan and scan: 25 of 25, utilization 62.1% before the tree, 197 pins on the south port
-  gap, 16 chains of 1,927 or 1,928 flops on ``core_clk`` and one of 1,294 on ``fabric_clk``.
+  gap, 16 chains: 15 on ``core_clk`` of 1,927 or 1,928 flops and one on ``fabric_clk`` of 1,294.
+  (Corrected after the release: an earlier wording, "16 chains of 1,927 or 1,928 flops on
+  ``core_clk`` and one of 1,294 on ``fabric_clk``", read as 17 chains; the layout's chain
+  table, ``chains.txt`` of the signed layout, lists chains 0 to 14 on ``core_clk`` and chain 15
+  on ``fabric_clk``, as the plan has them.)
 - Layout check: no unlisted miss, router DRC 0, setup +0.457 and hold +0.228 ns at slow,
   setup +3.193 and hold +0.101 ns at fast on the router's extraction.
 - Four-state check of the RTL: pass, 364 samples.

@@ -68,7 +68,12 @@ The project's idle bench reads 4.99 mW on the routed layout against the bar of 1
 release 1.1's 100.3 mW. The frozen check keeps ports, pins, pin order and outline of release
 1.0 with no change. The mutation check catches 26 of 30 (bar 26) and 15 of 20 (bar 14), with
 three mutants proved equivalent by the command and every survivor argued in
-`runs/mutants_2_0.rst`. The record is `runs/release_2_0.rst`.
+`runs/mutants_2_0.rst`. It passed only after commit 747be51 rewrote the FIFO words as one
+register each, a change made with the prover's note in view (it could not model the array
+written from 16 gated clocks); the netlist kept the same cells type by type. The count moved
+by the command's proofs and its rule, with no new test: in the draw `all` from 23 to 26 of 30
+with mutants 0 and 18 proved equivalent and 15 set aside, in `control` from 13 to 15 of 20
+with 102 proved and 94 set aside. The record is `runs/release_2_0.rst`.
 
 ### Release 1.0
 
@@ -246,7 +251,10 @@ The design is one flat level, so no flat-timing script across levels is needed.
   port skew that the specification bounds stays at 0.17 ns.
 - Three mutation survivors of release 2.0 sit in the unit gates' enable (13, 106 and 109). Each
   is argued to change only power or nothing, and the command's proofs of them did not decide
-  (`runs/mutants_2_0.rst`).
+  (`runs/mutants_2_0.rst`). Release 2.0's mutation check passed only after commit 747be51
+  rewrote the FIFO words, a change made with the prover's note in view; the count moved by three
+  proofs of equivalence (0, 18, 102) and two mutants set aside by the command's rule (15, 94),
+  one in each draw, with no new test.
 - The parser's wake flag sees a beat two core edges after it enters the input FIFO, through the
   pointer synchronizer, and never sees the skid register. The enable's register and the parser
   cannot act earlier, so no beat is lost, but the unit bench checks wake only from the cycle
