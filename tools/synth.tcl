@@ -28,7 +28,8 @@ set_reset_inputs {core_rst_n fabric_rst_n}
 set_flatten_separator .
 
 read_rtl -top $top {*}$::env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints read the core period from the project's design.json in the working folder
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 
 # The clock gates are instantiated, and one that is always enabled would otherwise go
 set gates [get_cells -hierarchical * -filter "ref_name == $clock_gate_cell"]
@@ -39,7 +40,7 @@ puts "SYNTH kept clock gates: [llength $gates]"
 
 # SYNTHESIS
 # Synthesis builds each path just fast enough for its own layout estimate and keeps no margin.
-# A derate of the placement margin over the period (0.6 ns of 7.84) hands placement that margin.
+# A derate of the placement margin over the core period hands placement that margin.
 set period [get_property [get_clocks core_clk] period]
 set_layout_estimate -figures [list derate [expr {$setup_margin(placement) / $period}]]
 # Stages for the equivalence check, which can take them as hints
