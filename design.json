@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.84, "target_ns": 7.84},
+    {"port": "core_clk", "period_ns": 7.14, "target_ns": 7.14},
     {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -1,5 +1,25 @@
 # CLOCKS
-create_clock -name core_clk -period 7.84 [get_ports core_clk]
+# The core period is stated once, in the project's design.json, and read from there; the clock and
+# the reset and crossing bounds below all take it
+proc read_core_period {} {
+  set candidates [list [file join [file dirname [file normalize [info script]]] .. design.json] \
+    [file join [pwd] design.json]]
+  foreach path $candidates {
+    if {![file isfile $path]} {
+      continue
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {"port": *"core_clk", *"period_ns": *([0-9]+(\.[0-9]+)?)} $text -> period]} {
+      error "func.sdc: $path has no core_clk period_ns"
+    }
+    return $period
+  }
+  error "func.sdc: design.json not found beside the constraints or in [pwd]"
+}
+set core_period [read_core_period]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 10.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -65,7 +85,7 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[15]}]
 # RESETS
 # Both resets assert asynchronously and are released through a reset_sync in each domain. Here
 # the ports reach only the clear pins of the synchronizers, and one core_clk period bounds that.
-set_max_delay 7.84 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The ports belong to no clock, so removal against either clock has no meaning
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
@@ -73,11 +93,11 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # Fabric to core: the input FIFO pointers and the reset and ready handshakes pass through
 # sync_cell, and a FIFO word is read only after its synchronized pointer. One core_clk period
 # keeps each word ahead of its pointer and the pointer bits within one Gray step.
-set_max_delay 7.84 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so no edge pair gives a hold check
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Core to fabric: the output FIFO and the handshakes alike. The bound is the core_clk period, not
 # the fabric one, because the Gray pointer can step on every core_clk edge.
-set_max_delay 7.84 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks are asynchronous, so no edge pair gives a hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -2,7 +2,7 @@
 
 Assumptions:
 - The step runs only after its whole STEP packet is in. Input beats arrive at
-  100 MHz (1.275 core cycles a beat) and each beat takes two writes into a 32-bit
+  100 MHz (1.4 core cycles a beat at 140 MHz) and each beat takes two writes into a 32-bit
   bank (weights into u_sol_bank, right-hand side into u_rhs_bank), so the slower of
   the two sets the rate. Crossing into the core adds a fixed latency.
 - The first column load reads 8 template words (2-cycle SRAM latency), the weight
@@ -27,7 +27,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from reference import reference_problem
 
-CLOCK_RATIO = 127.5 / 100.0
+# Core cycles per fabric cycle: the core period is stated once, in design.json
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+from core_period import core_period_ns  # noqa: E402
+
+FABRIC_PERIOD_NS = 10.0
+CLOCK_RATIO = FABRIC_PERIOD_NS / core_period_ns()
 FMA_LATENCY = 5
 PIVOT_CHAIN = 16
 BROADCAST = 3

@@ -21,6 +21,7 @@ python3 model/make_cases.py --lanes "$lanes" --out "$work/cases"
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+core_period=$(python3 scripts/core_period.py design.json)
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 copied=()
 for file in "${files[@]}"; do
@@ -69,7 +70,7 @@ for run in "${runs[@]}"; do
   log=$work/log/run_$number.log
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  "$work/obj/bench" $run +cases="$work/cases" +period_ns=7.84 > "$log" 2>&1 || true
+  "$work/obj/bench" $run +cases="$work/cases" +period_ns="$core_period" > "$log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   verdict=$(grep -v '^- ' "$log" | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

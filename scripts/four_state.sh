@@ -29,6 +29,7 @@ harness=$root/tests/four_state/four_state_tb.sv
 [[ -f $root/design.json ]] || fail "missing $root/design.json"
 
 # FILE LIST
+core_period=$(python3 "$root/scripts/core_period.py" "$root/design.json") || fail "no core period in $root/design.json"
 # RTL files keep their names below the RTL folder. The SRAMs run on the kit's functional models,
 # and the instantiated clock gate cells on the kit's cell models.
 mkdir -p "$work"
@@ -37,6 +38,7 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 {
   echo "+define+FUNCTIONAL"
+  echo "+define+CORE_PERIOD_NS=$core_period"
   echo "$cell_models/sg13g2_udp.v"
   echo "-v"
   echo "$cell_models/sg13g2_stdcell.v"

@@ -12,9 +12,12 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from core_period import core_period_ns  # noqa: E402
+
 BENCHES = {
     "workload": {"top": "whakatane_ldl_tb", "file": ROOT / "tb" / "whakatane_ldl_tb.sv",
-                 "plusargs": ["+test=workload"]},
+                 "plusargs": ["+test=workload", f"+period_ns={core_period_ns():g}"]},
     "idle": {"top": "idle_tb", "file": ROOT / "tests" / "idle" / "idle_tb.sv", "plusargs": []},
 }
 DUT_INSTANCE = "dut"
@@ -161,7 +164,7 @@ def read_netlist(path, models):
 def simulate(simulator, bench, primitives, libraries, netlist, plusargs, start_ticks, work, timeout):
     listing = work / "files.f"
     listing.write_text("".join(f"{line}\n" for line in
-                               ["+define+FUNCTIONAL", *primitives, *[f"-v\n{path}" for path in libraries],
+                               ["+define+FUNCTIONAL", f"+define+CORE_PERIOD_NS={core_period_ns():g}", *primitives, *[f"-v\n{path}" for path in libraries],
                                 netlist, bench["file"]]))
     raw = work / "raw.saif"
     raw.unlink(missing_ok=True)

@@ -4,7 +4,13 @@ module four_state_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CORE_PERIOD = 7.84ns;
+  // The core period comes from design.json, through +define+CORE_PERIOD_NS in the script's file
+  // list; without it the bench does not compile
+`ifdef CORE_PERIOD_NS
+  localparam realtime CORE_PERIOD = `CORE_PERIOD_NS * 1ns;
+`else
+  localparam realtime CORE_PERIOD = CORE_PERIOD_NS_is_not_defined;
+`endif
   localparam realtime FABRIC_PERIOD = 10ns;
   localparam int RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 200;

@@ -45,11 +45,13 @@ test_port() {
 }
 
 # BUILD AND RUN
+# The core period comes from design.json; the benches that run core_clk take it as CORE_PERIOD_NS
+core_period=$(python3 "$root/scripts/core_period.py" "$root/design.json")
 build() {
   local name=$1 top=$2
   shift 2
   if ! verilator --binary --timing --assert -j 3 --timescale 1ns/1ps --x-initial unique --x-assign unique \
-       -Wno-fatal -Werror-PINMISSING -DFUNCTIONAL --top-module "$top" --Mdir "$out/obj_$name" -o "$name" \
+       -Wno-fatal -Werror-PINMISSING -DFUNCTIONAL -DCORE_PERIOD_NS="$core_period" --top-module "$top" --Mdir "$out/obj_$name" -o "$name" \
        "$@" > "$out/$name.build.log" 2>&1; then
     grep -E "%Error" "$out/$name.build.log" | head -10 || true
     echo "FAIL $name: build failed, see $out/$name.build.log"
@@ -126,7 +128,7 @@ if [[ -z $only || $only == fifo ]]; then
   [[ -z $rx_port ]] && note "stream_rx has no test enable port: shift-mode check not applicable"
   if build fifo tb_fifo "${defines[@]}" "$rtl/clock_gate.sv" "$gate_model" "$rtl/reset_sync.sv" \
        "$rtl/sync_cell.sv" "$rtl/stream_tx.sv" "$rtl/stream_rx.sv" "$bench_dir/tb_fifo.sv"; then
-    run fifo_a fifo "core 7.84 ns, fabric 10 ns, random traffic and resets" "+verilator+seed+$seed"
+    run fifo_a fifo "core $core_period ns, fabric 10 ns, random traffic and resets" "+verilator+seed+$seed"
     run fifo_b fifo "second seed" "+verilator+seed+$((seed + 1))"
   fi
 fi

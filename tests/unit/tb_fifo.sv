@@ -11,7 +11,7 @@ module tb_fifo;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
 
-  initial forever #3.92ns core_clk = ~core_clk;
+  initial forever #(`CORE_PERIOD_NS * 0.5ns) core_clk = ~core_clk;
 
   initial begin
     #2.37ns;

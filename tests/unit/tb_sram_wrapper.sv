@@ -240,7 +240,7 @@ endmodule
 module tb_sram_wrapper;
 
   logic clk = 1'b0;
-  always #3.92ns clk = ~clk;
+  always #(`CORE_PERIOD_NS * 0.5ns) clk = ~clk;
 
   bit wide_done;
   bit narrow_done;
