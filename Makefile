@@ -7,8 +7,8 @@ PYTHON ?= python3
 DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 
-# The mainline is release 2.0. Releases 1.0 and 1.1 are rebuilt from their own tree (section
-# RELEASES 1.0 AND 1.1).
+# The mainline is release 3.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own trees
+# (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
 WORK := build
 
 include tools/tools.mk
@@ -240,7 +240,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDO
 
 .PHONY: ci test-model unit-benches bench-lanes signoff-function signoff-bench signoff-early signoff signoff-layout cases
 
-SIGNOFF_CONFIG := signoff/$(TOP)_2_0.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
 MODEL_TESTS := tests/model
 SIGNOFF_OUT := $(WORK)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -274,7 +274,7 @@ signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # Every release is signed off, one after the other: the sign-off command and the project's own
-# checks on each layout, release 2.0 first. Any failure fails the target. A release runs it
+# checks on each layout, release 3.0 first. Any failure fails the target. A release runs it
 # twice: SIGNOFF_FLAGS=--record writes the figures, and SIGNOFF_FLAGS=--release then compares
 # with them (the command takes the two flags only in separate runs).
 SIGNOFF_FLAGS ?=
@@ -288,7 +288,7 @@ signoff:
 	$(MAKE) release-signoff || status=1; \
 	exit $$status
 
-signoff-layout: gds release-1.0
+signoff-layout: gds release-2.0
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff compare-views idle-power || status=1; \
@@ -444,22 +444,55 @@ release-1.1: released-tree
 	$(MAKE) -C $(RELEASED_DIR) eco-gds
 	echo "$(RELEASE_1_1_DEF)  $(RELEASED_DIR)/build/eco/pnr/final.def" | sha256sum --check
 
-# Release 2.0's views against the released ones: the abstract's pins against release 1.0's, and
-# the timing arcs of each mode and corner against release 1.1's
-RELEASED_HANDOFF_1_0 := $(RELEASED_DIR)/build/pnr/handoff
-RELEASED_HANDOFF_1_1 := $(RELEASED_DIR)/build/eco/pnr/handoff
+# =============================================================================
+# RELEASE 2.0
+# =============================================================================
+# Rebuilt from the whole tree of the last commit before the mainline changed for release 3.0,
+# into a build folder of its own (make gds there), and its final DEF must equal the signed one
+# byte for byte. Its own [frozen] start is release 1.0's final layout, which a tree written
+# without history cannot rebuild: the mainline's rebuild of release 1.0 stands in at the path
+# that tree names, and the tree's make finds the commit of release 1.0 through this clone's history.
+
+.PHONY: release-2.0-tree release-2.0 release-2.0-signoff
+
+RELEASE_2_0_COMMIT := eec0d4486abd2a8776745891a723e3f1f69da707
+RELEASE_2_0_DIR := build/release_2_0
+RELEASE_2_0_DEF := ade0a431f9ee11fadfab5097820037752c831cf846e8854ea1707fe87572dd18
+RELEASE_2_0_MAKE := GIT_DIR=$(abspath .git) $(MAKE) -C $(RELEASE_2_0_DIR)
+
+release-2.0-tree:
+	scripts/released_tree.sh $(RELEASE_2_0_COMMIT) $(RELEASE_2_0_DIR)
+	@mkdir -p $(RELEASE_2_0_DIR)/build
+	ln -sfn ../../released $(RELEASE_2_0_DIR)/build/released
+
+release-2.0: release-2.0-tree
+	$(RELEASE_2_0_MAKE) gds
+	echo "$(RELEASE_2_0_DEF)  $(RELEASE_2_0_DIR)/build/pnr/final.def" | sha256sum --check
+
+# Release 2.0's sign-off and the project's checks, as its tree runs them (release 1.0 and 1.1
+# first, which its frozen check and view comparison read)
+release-2.0-signoff: release-2.0 release-1.0 release-1.1
+	$(RELEASE_2_0_MAKE) signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# Release 3.0's views against release 2.0's: the abstract's pins and the timing arcs of each mode
+# and corner
+RELEASED_HANDOFF_2_0 := $(RELEASE_2_0_DIR)/build/pnr/handoff
 
 .PHONY: compare-views
-compare-views: handoff release-1.0 release-1.1
-	$(MAKE) -C $(RELEASED_DIR) handoff eco-handoff
+compare-views: handoff release-2.0
+	$(RELEASE_2_0_MAKE) handoff
 	status=0; \
-	$(PYTHON) scripts/compare_views.py lef $(RELEASED_HANDOFF_1_0)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/compare_views.py lef $(RELEASED_HANDOFF_2_0)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
 	for view in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))); do \
 	  echo "$$view:"; \
-	  $(PYTHON) scripts/compare_views.py lib $(RELEASED_HANDOFF_1_1)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
+	  $(PYTHON) scripts/compare_views.py lib $(RELEASED_HANDOFF_2_0)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
 	done; \
 	exit $$status
 
-# Both sign-offs and the project's checks of each release, as that tree runs them
+# The sign-offs and the project's checks of each earlier release, as its tree runs them: 2.0,
+# then 1.0 and 1.1
 release-signoff: release-1.0 release-1.1
-	$(MAKE) -C $(RELEASED_DIR) signoff SIGNOFF_FLAGS='-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)'
+	status=0; \
+	$(MAKE) release-2.0-signoff || status=1; \
+	$(MAKE) -C $(RELEASED_DIR) signoff SIGNOFF_FLAGS='-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)' || status=1; \
+	exit $$status

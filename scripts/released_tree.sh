@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Usage: scripts/released_tree.sh COMMIT DIR
-# Writes the whole tree of COMMIT into DIR, once, and again only when COMMIT changes.
+# Writes the whole tree of COMMIT, the source of an earlier release, into DIR, once, and again
+# only when COMMIT changes.
 set -euo pipefail
 
 commit=${1:?commit}
 dir=${2:?folder}
 
 if ! git cat-file -e "$commit^{tree}" 2>/dev/null; then
-    echo "released_tree: this checkout does not hold commit $commit, whose tree builds releases 1.0 and 1.1." >&2
+    echo "released_tree: this checkout does not hold commit $commit, whose tree builds an earlier release ($dir)." >&2
     echo "released_tree: clone the repository with its whole history (no --depth) and run again." >&2
     exit 1
 fi
