@@ -134,6 +134,71 @@ The check's proofs of 13, 106 and 109 ran and did not decide within the command'
 The same 50 draws and verdicts come back in the whole sign-off run of release 2.0 (run record
 *Release 2.0*).
 
+Idle check on survivors 13 and 109
+----------------------------------
+
+Both mutants hold the unit clock gates open, which the port bench cannot see. We ran the idle
+bench on the RTL of 747be51 as the reference and on each mutant, outside the repository and the
+build folder. The bench loads the CONFIG packet of the ``reference`` case (n = 240), and the
+block reports itself configured at 51,897 ns. Activity is recorded over the window of the idle
+check, 20,000 ns from 80,000 ns. The core clock ran at 7.84 ns, the period of release 2.0 (the
+design description now gives 7.14 ns), so the window holds 2,551 core cycles.
+
+At the RTL the bench ran in the simulator with the kit's cell models for the clock gate cells and
+the SRAMs' functional models, as in the four-state check. Mutant 13 replaces
+``~config_store_idle`` by 1 on ``whakatane_ldl.sv:300``. Mutant 109 inverts ``idle`` of
+assembly's adder alone, so assembly's ``u_adder`` was given a copy of ``fp32_fma`` with the
+inverted flag, and the lanes' FMAs kept the original module. We counted the rising edges of the
+gated clock of the 12 unit gates (``config_store``, the configuration write registers,
+``assembly``, ``factor_seq``, ``pivot_unit``, ``operand_xbar``, ``solve_seq``, the 4 lanes and
+the reply formatter) and of every other gate. Register clock edges are those edges times the
+registers each gate clocks directly, counted in the routed netlist of release 2.0 (30,209
+registers, 3,011 of them directly on the unit gates).
+
+The idle check itself was run on the routed netlist of release 2.0 (layout of d117515) and on a
+copy edited for mutant 13. ``core_wake`` feeds only ``core_active`` and ``drain_count``, and under
+the mutant it is 1 in every cycle, so these registers load 1 and 8 in every cycle, which are also
+their reset values. The copy ties the D inputs of those five registers to 0 (``core_active`` and
+``drain_count[3]`` are held inverted in the netlist), which gives the mutant's behaviour from
+reset on. The logic that drove those inputs stays in the copy with no load, and its switching is
+counted, where a new synthesis would remove it. We did not run 109 at gate level. The adder's
+five valid bits enter assembly's ``idle`` through four-input gates shared with other terms, so no
+edit of existing connections gives exactly the inverted flag. In the RTL runs the window
+activity of 109 equals that of 13 on every net but the six idle flags between the adder and
+``core_wake``, which hold constant levels.
+
+=================================  ==================  ==================  ==================
+Figure (idle window)               Reference           Mutant 13           Mutant 109
+=================================  ==================  ==================  ==================
+Unit gates that open               0 of 12             12 of 12            12 of 12
+Edges on each unit gate            0                   2,551               2,551
+Other gates that open              0 of 669            0 of 669            0 of 669
+Register clock edges               694,139             8,375,200           8,375,200
+Idle power, routed netlist         4.985 mW            36.03 mW            not run
+Clock tree and registers           3.44 and 1.52 mW    18.01 and 18.00 mW  not run
+Idle check (bar 12 mW)             PASS                FAIL                caught at the RTL
+=================================  ==================  ==================  ==================
+
+The reference run gives the release figure again, and mutant 13 fails::
+
+   idle power: PASS 4.985 mW, bar 12 mW
+   idle power: FAIL 36.033 mW is above the bar of 12 mW
+
+In both mutants every unit gate passes every core edge of the window, and no gate below them
+opens, because their own enables stay low. The gate-level run counts the same edges as the RTL
+run on every gate. The idle check therefore catches 13 by its bar and 109 by its gates, and we
+expect the same power for 109 as for 13. Each RTL run took 2 s, each gate-level run 3 minutes,
+and all bench runs ended with BENCH PASS.
+
+Weaknesses found:
+
+- The mutation check still counts 13 and 109 as survivors. Its benches see only the ports, and
+  the idle check runs on a routed layout, so a mutant needs a new synthesis and layout, or a
+  netlist edit, before the check can see it.
+- The RTL form of the idle bench used here is no target of the project, and no mutant is run
+  through it in the sign-off.
+- Mutant 109 has no power figure of its own.
+
 Not checked
 -----------
 

@@ -272,6 +272,8 @@ The design is one flat level, so no flat-timing script across levels is needed.
   same final DEF (ade0a431...) and passed, but not in one piece: its first run was paused while
   the release sign-off needed the memory and its final stage was then ended by the
   out-of-memory killer, and a second `.ci/run` in the same clone continued from the saved
-  stages. No uninterrupted CI run of this commit was timed.
+  stages. An uninterrupted CI run of release 2.0's final commit (eec0d44) in a clean clone,
+  with an empty HOME and nothing else running, then passed in 1,731 s (28.9 min) and built the
+  signed final DEF byte for byte.
 - Release 1.0's mutation row was not tried again at sign-off 1.6d; it stays as it was.
 - No locked limit was found to misstate the requirements.
