@@ -22,7 +22,7 @@ Ports
 +------------------------+-----+-------+--------+----------------------------------------------+
 | Port                   | Dir | Width | Clock  | Description                                  |
 +========================+=====+=======+========+==============================================+
-| ``core_clk``           | in  | 1     |        | Core clock, 127.5 MHz (7.84 ns) at most      |
+| ``core_clk``           | in  | 1     |        | Core clock, 140 MHz (7.14 ns) at most        |
 +------------------------+-----+-------+--------+----------------------------------------------+
 | ``fabric_clk``         | in  | 1     |        | Stream clock, 100 MHz at most, asynchronous  |
 |                        |     |       |        | to ``core_clk``                              |
@@ -82,7 +82,7 @@ Port timing is budgeted from the mean clock arrival at the port registers. There
 +============================+=======+========================+=============+==============+
 | ``s_axis_*``, ``m_axis_*`` | func  | ``fabric_clk``, 10 ns  | 4.5 ns      | 5.0 ns       |
 +----------------------------+-------+------------------------+-------------+--------------+
-| ``status_*``               | func  | ``core_clk``, 7.84 ns  |             | 3.5 ns       |
+| ``status_*``               | func  | ``core_clk``, 7.14 ns  |             | 3.5 ns       |
 +----------------------------+-------+------------------------+-------------+--------------+
 | all                        | shift | both at 40 ns          | 10 ns       | 10 ns        |
 +----------------------------+-------+------------------------+-------------+--------------+
@@ -92,6 +92,11 @@ Clocks
 
 The two clocks have no frequency or phase relation. The figures in cycles given below
 (reset timing and step_cycles) hold at the maximum frequencies of the port table.
+
+Release 3.0 is the 140 MHz speed grade of the block. Releases 2.0 and earlier run
+``core_clk`` at 127.5 MHz (7.84 ns) at most, with the same ports, function and cycle counts.
+At four lanes the reference problem's step takes 9,185 ``core_clk`` cycles, which is 65.6 us at
+140 MHz and 72.0 us at 127.5 MHz.
 
 Operation
 ---------

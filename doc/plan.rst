@@ -403,12 +403,17 @@ Stage margins
 
 Each flow stage must show at least its own setup margin. Setup reads about 0.6 ns worse at
 global route than after the tree on this kit, so placement and the tree each hold 0.60 ns and
-global route holds 0.05 ns. The margins are set in the technology set-up, which the flow
-generates from the installed kit at build time together with cell lists per stage and per-layer
-RC for the estimates. Routed, extracted slack may fall below each stage's slack by no more than
-that stage's margin. The repair on extracted wires in the route stage therefore aims at the
-repaired global-route slack less 0.05 ns whenever that lies above zero, since a single net that
-the router detours (2,074 um for a 572 um span on release 2.0's first layout) can cost more than
+global route holds 0.05 ns. The routed, extracted slack holds 0.10 ns, since the router's
+extraction read 0.07 ns (release 2.0) and 0.09 ns (release 1.0) above sign-off's routed slack
+(run records *Release 2.0* and *Wire estimate correlation and stage margins*). The margins are
+set in the technology set-up, which the flow generates from the installed kit at build time
+together with cell lists per stage and per-layer RC for the estimates. Routed, extracted slack may fall below each stage's
+slack by no more than that stage's margin. The route stage therefore reads the placement and
+tree slack from their logs, repairs on global routes up to the higher of their floors (slack
+less margin) plus its own 0.05 ns, and repairs on extracted wires up to the highest floor of
+all earlier stages, the repaired global-route slack less 0.05 ns included. At 7.14 ns global
+routes read over 1 ns worse than the tree on single lane paths, and a single net that the
+router detours (2,074 um for a 572 um span on release 2.0's first layout) can cost more than
 0.05 ns on its own.
 
 +-----------------+--------+------------------------------------------------------+
@@ -422,7 +427,7 @@ the router detours (2,074 um for a 572 um span on release 2.0's first layout) ca
 | Global route    | 0.05   | The step from routing estimates to extracted         |
 |                 |        | parasitics                                           |
 +-----------------+--------+------------------------------------------------------+
-| Detailed route  | 0      | Extracted slack with 5% OCV must be non-negative     |
+| Detailed route  | 0.10   | The router's extraction against sign-off's           |
 +-----------------+--------+------------------------------------------------------+
 
 The ECO stage after routing holds no margin of its own. It times both corners on extracted
@@ -606,3 +611,57 @@ and 4.99 mW idle by the project's bench against 100.3 mW (run record *Release 2.
 registers' power falls from 72.9 to 34.1 mW and the clock tree's from 35.8 to 22.2 mW. The
 units that only a unit gate covers draw slightly more than before, since they are busy for
 most of the workload.
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is the same block at 140 MHz: ``core_clk`` at 7.14 ns at the slow corner with 5% OCV
+and 0.24 ns of setup uncertainty, the function, bench, outline, keep-out, pins and pin order of
+release 2.0, and no cycle added to a step. A Newton step of the reference problem (9,185 cycles)
+then takes 65.6 us instead of 72.0 us.
+
+The period is stated once, in design.json. The constraints read it from there for the clock,
+the reset bound and both crossing bounds, and the idle, four-state and unit benches, the
+lane-count script, the workload activity run and the cycle model take it from the same entry.
+
+The period is bounded by the 512x64 macro. Its read access at slow is 6.42 to 6.45 ns at the
+clock slews and loads of this layout (6.48 ns with the extracted load of the worst read),
+and 6.73 ns at the Liberty's largest clock slew and load, 7.06 ns with 5% OCV. At 7.14 ns the
+macro's cycle therefore stays above its own access at the slow corner. The Liberty gives no
+minimum period, so a faster grade could pass static timing with a larger clock lead while the
+macro started a read before the last one had ended, and no check would see it.
+
+Release 2.0's layout timed at 7.14 ns fails setup by 0.313 ns on 85 endpoints, all of them
+logic, with the SRAM reads at +0.25 ns (run record *Release 2.0's layout at 7.14 ns*). The
+changes, each with the slack it should buy, are:
+
+==================================  ===============================================  ==================
+Change                              Reason                                           Should buy
+==================================  ===============================================  ==================
+Synthesis and repair at 7.14 ns     the four failing classes are logic with one or   worst logic path
+                                    two under-driven stages                          from -0.31 to
+                                                                                     above +0.1 routed
+SRAM clock lead 0.60 to 1.30 ns     the read holds +0.25 ns, the inputs +1.74 ns;    reads +0.4 ns,
+                                    under OCV the tree keeps only about 0.6 of the   inputs -0.7 ns
+                                    lead it aims at
+Reset trees sized up at placement   recovery paths through chains of the smallest    placement margin
+                                    buffers missed the placement margin with ideal   held on recovery
+                                    clocks (0.389 ns)
+Route stage margin 0 to 0.10 ns     the router's extraction read 0.07 (2.0) and      routed verdict
+                                    0.09 ns (1.0) above sign-off                     carried to
+                                                                                     sign-off
+Repair on global routes up to the   the lanes' control paths read up to 1.17 ns      routed slack
+placement and tree floors           worse on global routes than after the tree       within each
+                                                                                     stage's margin
+==================================  ===============================================  ==================
+
+The read registers keep their place on the tree. A later clock on them would cost the paths out
+of them what it gives the reads, and those keep only +0.20 ns. The input side of the macros can
+give the lead and keep more than 1 ns, and an earlier macro clock adds to the macros' input hold
+slack instead of costing it. The read registers' hold at fast (+1.47 ns at 0.60 ns of lead)
+bounds the lead near 2 ns. No timing exception, period, uncertainty or derate changes, and the
+RTL stays that of release 2.0.
+
+Routed verdicts come from the route stage's own extraction with the 0.10 ns margin, which
+carries the measured gap to sign-off, and each candidate layout is then timed by
+``signoff run --only timing`` before the whole sign-off.

@@ -40,6 +40,60 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(placement)
 repair_design
+
+# RESET TREES
+# Timing repair leaves recovery checks alone, and the trees that design repair builds under the reset
+# synchronizers run through chains of the smallest buffers, which with ideal clocks reached the
+# far flops 0.2 ns short of the placement margin. Every buffer of those trees gets four times the drive.
+proc reset_tree_buffers {block} {
+  set buffers {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_*_reset_sync.stages\\\[1\\\]*} [$inst getName]]} {
+      lappend nets [[$inst findITerm Q] getNet]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "no reset synchronizer found"
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $seen [$inst getName]] || ![regexp {^sg13g2_(buf|mux2)_} $master]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[string match "sg13g2_buf_*" $master]} {
+        lappend buffers $inst
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+set resized 0
+set reset_buffers [reset_tree_buffers $block]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst $reset_buffers {
+  if {[regexp {^sg13g2_buf_(1|2)$} [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_buffer
+    incr resized
+  }
+}
+puts "RESET TREES [llength $reset_buffers] buffers, $resized sized up to sg13g2_buf_4"
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

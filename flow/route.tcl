@@ -124,13 +124,36 @@ estimate_parasitics -global_routing
 report_corners global_route
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 -format full_clock_expanded
 
+# EARLIER STAGES' FLOOR
+# The routed slack may fall below each stage's by no more than that stage's margin (plan, Stage
+# margins). Global routes read over 1 ns worse than the tree on some paths, so the repairs below
+# aim at the floor that placement and the tree leave, read from their logs.
+proc stage_slack {log pattern} {
+  set handle [open $log]
+  set value ""
+  while {[gets $handle line] >= 0} {
+    regexp $pattern $line -> value
+  }
+  close $handle
+  if {$value eq ""} {
+    error "no slack line in $log"
+  }
+  return $value
+}
+set placed_slack [stage_slack $::env(PNR_DIR)/place.log {^worst slack max (\S+)$}]
+set tree_slack [stage_slack $::env(PNR_DIR)/cts.log {^SLACK repaired slow setup (\S+) tns}]
+set earlier_floor [expr {max($placed_slack - $setup_margin(placement), $tree_slack - $setup_margin(clock_tree))}]
+set global_route_target [expr {max(0.0, $earlier_floor) + $setup_margin(global_route)}]
+puts [format "ROUTE floor of placement and tree %.3f ns, repair on global routes aims at %.3f ns" \
+  $earlier_floor $global_route_target]
+
 # REPAIR ON GLOBAL ROUTES
 # Sign-off extracts the slow corner with maximum RC, about a tenth above the rules used here,
 # so capacitance and slew keep that much in hand
 set electrical_margin 15
 global_route -start_incremental
 repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
-repair_timing -setup -setup_margin $setup_margin(global_route)
+repair_timing -setup -setup_margin $global_route_target
 repair_timing -hold -hold_margin $hold_margin
 set test_inputs [get_ports $test_ports]
 unset_case_analysis $test_inputs
@@ -141,9 +164,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners repaired
 
-# The routed slack may fall below this stage's by no more than its margin (plan, Stage margins),
-# so the repair on extracted wires below aims at that floor where it lies above its own margin
-set routed_floor [expr {max($setup_margin(detailed_route), \
+# The repair on extracted wires below aims at the floor of every earlier stage where it lies
+# above this stage's own margin
+set routed_floor [expr {max($setup_margin(detailed_route), $earlier_floor, \
   [worst_slack -corner slow -max] - $setup_margin(global_route))}]
 puts [format "ROUTE setup floor on extracted wires %.3f ns" $routed_floor]
 

@@ -32,7 +32,12 @@ set test_ports {scan_en scan_mode}
 
 # CLOCK TREE
 set clock_ports {core_clk fabric_clk}
-set sram_clock_lead 0.60  ;# ns at the slow corner, the placement margin
+# The 512x64 read at slow with OCV (6.77 ns) and the scan flop's setup (0.34 ns) after the 0.24 ns
+# uncertainty leave the read 0.20 ns short of the placement margin at 7.14 ns, so the lead must
+# be 0.80 ns with ideal clocks. Under OCV the tree keeps only about 0.6 of the lead it aims at
+# (0.56 ns of 0.89 at a lead of 0.90), and at 1.15 ns one macro still missed the tree's margin
+# by 0.06 ns.
+set sram_clock_lead 1.30  ;# ns at the slow corner
 
 # Share of each layer in the clock wire of the first routed layout (1,056 mm in all), which
 # weights the clock wire estimate of the set-up
