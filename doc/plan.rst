@@ -392,8 +392,10 @@ The ``core_clk`` root is in the port field, with a trunk up the channel and a tr
 eight loads a driver into each band. The SRAM clock pins are tapped early to give the lead
 described in SRAM timing. After the tree is built, each macro gets a buffer of its own at its
 clock pin. The buffer is fed from the tree net on the macro's own branch whose arrival lies the
-lead plus one buffer delay ahead of the earliest register that captures the macro's read data,
-and the buffers that then drive nothing are removed. Placement already times the macro clock
+lead plus two buffer delays ahead of the earliest register that captures the macro's read data,
+through a tap buffer beside that net's driver, so that the long wire to the macro loads the tap
+and not the tree. The buffers that then drive nothing are removed, and a tap whose lead falls
+short of the target moves up the tree, at most twice. Placement already times the macro clock
 pins with the lead as ideal latency. ``fabric_clk`` drives a small tree in the south band around the port
 field. The port registers of both clocks sit by the port field so that their clock arrival
 stays within the skew window that the port budgets assume.
@@ -650,6 +652,9 @@ Reset trees sized up at placement   recovery paths through chains of the smalles
 Route stage margin 0 to 0.10 ns     the router's extraction read 0.07 (2.0) and      routed verdict
                                     0.09 ns (1.0) above sign-off                     carried to
                                                                                      sign-off
+Tap buffers for the lead            lead buffers on nets near the root slowed a      port skew within
+                                    branch by 0.8 ns and broke the port skew         0.5 ns
+                                    (0.644 ns)
 Repair on global routes up to the   the lanes' control paths read up to 1.17 ns      routed slack
 placement and tree floors           worse on global routes than after the tree       within each
                                                                                      stage's margin
@@ -661,6 +666,11 @@ give the lead and keep more than 1 ns, and an earlier macro clock adds to the ma
 slack instead of costing it. The read registers' hold at fast (+1.47 ns at 0.60 ns of lead)
 bounds the lead near 2 ns. No timing exception, period, uncertainty or derate changes, and the
 RTL stays that of release 2.0.
+
+The RTL of release 3.0 is frozen at commit 747be51, the RTL of release 2.0, with no change. The
+layout keeps release 2.0's outline (3,538.08 x 2,358.72 um), keep-out, pin table and pin order,
+and its utilization before the tree is 62.4%, against 62.1% for release 2.0, from the
+repairs at the shorter period and the larger reset buffers.
 
 Routed verdicts come from the route stage's own extraction with the 0.10 ns margin, which
 carries the measured gap to sign-off, and each candidate layout is then timed by

@@ -156,10 +156,24 @@ foreach inst [$block getInsts] {
     lappend sram_macros $inst
   }
 }
+# Each lead buffer hangs on its feed through a tap buffer beside the feed's driver, so that the
+# long wire to the macro loads the tap and not the tree. Without the taps, five leads on one net
+# near the root slowed a whole branch by 0.8 ns and the port registers spread past the budget.
+proc place_beside_driver {inst net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "feed net [$net getName] has no driver"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set tap_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set led 0
 foreach macro $sram_macros {
   set clock_pin [$macro findITerm A_CLK]
-  set target [expr {[read_register_arrival $macro] - $sram_clock_lead - $lead_buffer_delay}]
+  set target [expr {[read_register_arrival $macro] - $sram_clock_lead - 2 * $lead_buffer_delay}]
 
   # Latest tree net on the macro's branch that still arrives by the target and can take one
   # more load within the fanout limit of 8
@@ -200,22 +214,28 @@ foreach macro $sram_macros {
   $clock_pin disconnect
   $clock_pin connect $lead_net
   [$buffer findITerm X] connect $lead_net
-  [$buffer findITerm A] connect $feed
+  set tap [odb::dbInst_create $block $tap_buffer "sram_tap_$led"]
+  place_beside_driver $tap $feed
+  set tap_net [odb::dbNet_create $block "sram_tap_${led}_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  [$tap findITerm A] connect $feed
   remove_dead_clock_buffers $block $leaf_net
-  set lead_buffers([$macro getName]) $buffer
+  set lead_buffers([$macro getName]) $tap
   incr led
 }
 global_connect
 detailed_placement
 
-# The wire from the feed to a buffer at the macro can eat into the lead. Such a buffer moves
-# up the tree one net at a time, at most twice.
+# The wire from the feed to a buffer at the macro can eat into the lead. Such a tap moves up the
+# tree one net at a time, at most twice.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach macro $sram_macros {
     set lead [expr {[read_register_arrival $macro] - [clock_arrival [$macro findITerm A_CLK]]}]
-    if {$lead >= $sram_clock_lead - 0.05} {
+    if {$lead >= $sram_clock_lead} {
       continue
     }
     set input [$lead_buffers([$macro getName]) findITerm A]
@@ -226,6 +246,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     $input disconnect
     $input connect $parent
+    place_beside_driver $lead_buffers([$macro getName]) $parent
     remove_dead_clock_buffers $block $feed
     incr moved
   }

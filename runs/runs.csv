@@ -22,3 +22,12 @@ fifo_words,747be51,synthesis and mutants,4,144509,,,,,,,"FIFO words as one regis
 layout_2_0_first,22e83fa,GDS and own checks,4,144509,,0.345,0.000,0.166,,0,"first full layout of the frozen RTL, pins from release 1.0's table: frozen check 4 of 4; routed slack 0.123 ns below global route against the 0.05 ns stage margin; scan shift lost bits on chains 5, 6, 8 and 9"
 layout_2_0_floor,35adc5e,GDS and sign-off,4,144509,,0.457,0.000,0.228,,0,"routed repair aimed at the global-route slack less its margin (floor 0.418 ns); sign-off structure (two drivers on six scan outputs) and equivalence (70 registers) failed, from six constant nets that synthesis had named after scan outputs; the run was then ended by the out-of-memory killer at the command's default job count"
 release_2_0,d117515 (layout) and 7344e0b (configuration),sign-off,4,144495,,0.387,0.000,0.104,,0,"whole sign-off --record -j 6 alone: 29 pass, goals stopped on the configuration's energy formula (removed); --release -j 6: SIGNOFF PASS, 31 pass, record 18 of 18; 67.06 mW, 22,806 nJ a workload, idle 4.99 mW (make idle-power), IR 0.083%, mutants 26 of 30 and 15 of 20; own checks all pass (runs/release_2_0.rst)"
+timing_2_0_at_7_14,0a513cd (configuration) on release 2.0's layout (final DEF ade0a431...),sign-off --only timing,4,144495,,-0.313,-6.019,0.104,,0,"release 2.0's routed layout against the 3.0 limits at 7.14 ns: slack fails on 85 of 61,795 endpoints, all logic (level-2 gate enables -0.313, other logic -0.159, crossbar -0.083); SRAM reads +0.250, electrical, clocks, sdc pass (runs/timing_3_0.rst)"
+layout_3_0_lead060,33ff20b with the route margin at 0.10 ns,GDS,4,145488,,0.203,0.000,0.121,,0,"first layout at 7.14 ns, SRAM lead 0.60: placement +0.389 (reset recovery with ideal clocks), tree +0.177 (SRAM read of factor bank 3), global route -0.241 repaired to +0.150; slack by the router's extraction; utilization 62.2%"
+layout_3_0_lead090,33ff20b with lead 0.90 and reset trees sized,GDS and sign-off timing,4,145488,,0.446,0.000,0.126,,0,"placement +0.676, tree +0.425 (SRAM read, lead 0.56 ns under OCV for 0.89 aimed at) below the 0.60 margin, global route +0.407; sign-off --only timing: setup +0.443, hold +0.128 at fast, slack PASS"
+layout_3_0_lead115,33ff20b with lead 1.15 and reset trees sized,GDS,4,145488,,0.176,0.000,0.101,,0,"placement +0.747, tree +0.539 (factor bank 7 read) below the 0.60 margin, global route -0.496 repaired to +0.089; routed worst a lane control path through weak buffers on long wires"
+layout_3_0_lead130,33ff20b with lead 1.30 and reset trees sized,GDS,4,145488,,0.121,0.000,0.117,,0,"placement +0.812, tree +0.682, global route -1.166 (lane control paths) repaired only to +0.119 against its 0.05 margin, so routed slack fell 0.69 ns below placement's against its 0.60 margin"
+layout_3_0_floor,5c5a1a2 (route stage on the tree of layout_3_0_lead130),GDS,4,145488,,0.348,0.000,0.123,,0,"repair on global routes up to the placement and tree floor (0.212 ns) plus 0.05: global route +0.343, routed floor 0.293, routed +0.348 by the router's extraction; every stage holds its margin; final DEF fc7ae8ee..."
+layout_3_0_floor_signoff,5c5a1a2 (layout_3_0_floor),sign-off --only timing,4,145488,,-0.032,-0.032,0.127,,0,"one endpoint misses: fac_start into lane 3's flags gate; clocks fail on port skew 0.644 ns (18 of 37 core_clk port registers over): six lead buffers on two nets near the root slowed a branch by 0.8 ns (runs/layout_3_0.rst)"
+layout_3_0_taps,5c5a1a2 with tap buffers for the lead,GDS and sign-off timing,4,145488,,0.610,0.000,0.135,,0,"lead buffers fed through a tap beside the feed's driver: tree +0.585 (factor bank 7 read) below its 0.60 margin, global route -0.185 repaired to +0.501; sign-off --only timing: setup +0.415, hold +0.135, clocks pass"
+layout_3_0_taps_full,5c5a1a2 with taps moved up whenever short,GDS and sign-off timing,4,145488,,0.296,0.000,0.112,,0,"taps moved up the tree whenever the lead falls short (12 moved, leads 1.331 to 1.826 ns): placement +0.812, tree +0.717, global route -0.258 repaired to +0.219, routed +0.296 by the router's extraction; every stage holds its margin; final DEF 2facae22..."
