@@ -47,3 +47,19 @@ whakatane_ldl_2_0,step_cycle_margin,10415
 whakatane_ldl_2_0,synth_cells,144495
 whakatane_ldl_2_0,timed_endpoints,132701
 whakatane_ldl_2_0,wire_length_um,1.50032e+07
+whakatane_ldl_3_0,bench_lanes,4
+whakatane_ldl_3_0,bench_step_cycles,9185
+whakatane_ldl_3_0,cell_area_um2,3.37314e+06
+whakatane_ldl_3_0,core_area_um2,8.218e+06
+whakatane_ldl_3_0,die_area_um2,8.34534e+06
+whakatane_ldl_3_0,excepted_endpoints,716
+whakatane_ldl_3_0,exceptions,14
+whakatane_ldl_3_0,hold_slack_ns,0.115395
+whakatane_ldl_3_0,max_delays_ns,47.14
+whakatane_ldl_3_0,period_ns,7.14
+whakatane_ldl_3_0,power_mw,74.6092
+whakatane_ldl_3_0,setup_slack_ns,0.025783
+whakatane_ldl_3_0,step_cycle_margin,10415
+whakatane_ldl_3_0,synth_cells,145474
+whakatane_ldl_3_0,timed_endpoints,132707
+whakatane_ldl_3_0,wire_length_um,1.49769e+07
