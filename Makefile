@@ -6,6 +6,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+export CORE_PERIOD_NS := $(shell $(PYTHON) scripts/core_period.py $(DESIGN))
 
 # The mainline is release 3.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own trees
 # (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).

@@ -211,6 +211,16 @@ switch -- [file extension $view] {
 
     set clock_ports {}
     foreach {-> name period} $wanted_clocks {
+      # The functional constraints take the core period from design.json, which make passes on
+      if {$period eq {$core_period}} {
+        if {![info exists ::env(CORE_PERIOD_NS)]} {
+          reject "clock $name takes the core period, and CORE_PERIOD_NS is not set"
+        }
+        set period $::env(CORE_PERIOD_NS)
+      }
+      if {![string is double -strict $period]} {
+        reject "clock $name has a period of $period in $::env(SDC), which is no number"
+      }
       set clock [get_clocks -quiet $name]
       if {$clock eq ""} {
         reject "clock $name is missing"
