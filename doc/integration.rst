@@ -432,3 +432,28 @@ The port budgets of the specification hold inside the block as before: sign-off'
 0.174 ns in shift mode and at most 0.097 ns in functional mode against 0.5 ns. Interface,
 protocol, step latency (9,185 cycles on the reference problem) and reset behaviour are those of
 release 1.1.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 140 MHz speed grade of release 2.0: the same RTL and function, with
+``core_clk`` at 7.14 ns at most. Nothing changes at the pins. Sign-off's frozen check keeps
+release 2.0's ports, pins, pin order and outline, and ``make compare-views`` finds the
+abstract's pins unchanged and the same set of timing arcs in every view. The chip takes anew:
+
+* Clock. ``core_clk`` may now run at 140 MHz (7.14 ns). ``fabric_clk`` stays at 100 MHz, and
+  the status outputs keep their 3.5 ns output budget, with +1.381 ns of slack at 7.14 ns.
+  A Newton step of the reference problem takes 65.6 us.
+* Timing views. They are written at 7.14 ns. The register clock arrival at slow runs from 2.45
+  to 3.04 ns (2.79 to 3.46 ns in release 2.0) and at fast from 1.05 to 1.24 ns (1.13 to 1.35 ns).
+  The SRAMs are clocked about 1.3 to 1.8 ns ahead of their read registers, so the view's
+  earliest clock path is 1.30 ns shorter at slow than release 2.0's. The largest changes in the
+  slow functional view are on the scan inputs of chains 12 and 13 (up to 1.67 ns on setup and
+  hold requirements), which the chip ties low in use. The chip must time against the new views.
+* Supply current. On the workload at 140 MHz the block draws 74.61 mW at the typical corner,
+  about 62 mA at 1.2 V, against 67.06 mW (56 mA) at 127.5 MHz. Idle with a CONFIG loaded it
+  draws 6.03 mW by the project's bench.
+* IR drop. Sign-off reads 0.070% on VDD and 0.068% on VSS with the same assumed chip grid and
+  landings.
+* Netlist, SPEF and LEF. The netlist is a new synthesis (145,474 cells, 185,171 placed), the
+  SPEF comes from the new routing, and the LEF's pins keep their shapes.

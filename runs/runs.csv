@@ -31,3 +31,4 @@ layout_3_0_floor,5c5a1a2 (route stage on the tree of layout_3_0_lead130),GDS,4,1
 layout_3_0_floor_signoff,5c5a1a2 (layout_3_0_floor),sign-off --only timing,4,145488,,-0.032,-0.032,0.127,,0,"one endpoint misses: fac_start into lane 3's flags gate; clocks fail on port skew 0.644 ns (18 of 37 core_clk port registers over): six lead buffers on two nets near the root slowed a branch by 0.8 ns (runs/layout_3_0.rst)"
 layout_3_0_taps,5c5a1a2 with tap buffers for the lead,GDS and sign-off timing,4,145488,,0.610,0.000,0.135,,0,"lead buffers fed through a tap beside the feed's driver: tree +0.585 (factor bank 7 read) below its 0.60 margin, global route -0.185 repaired to +0.501; sign-off --only timing: setup +0.415, hold +0.135, clocks pass"
 layout_3_0_taps_full,5c5a1a2 with taps moved up whenever short,GDS and sign-off timing,4,145488,,0.296,0.000,0.112,,0,"taps moved up the tree whenever the lead falls short (12 moved, leads 1.331 to 1.826 ns): placement +0.812, tree +0.717, global route -0.258 repaired to +0.219, routed +0.296 by the router's extraction; every stage holds its margin; final DEF 2facae22..."
+release_3_0,0e5ef89 (layout),sign-off,4,145474,,0.026,0.000,0.115,,0,"whole sign-off --record -j 6 alone: SIGNOFF PASS 30; --release -j 6: SIGNOFF PASS 31, record 18 of 18; 74.61 mW at 140 MHz, idle 6.03 mW, IR 0.070%, mutants 26 of 30 and 15 of 20; own checks all pass (runs/release_3_0.rst)"

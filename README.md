@@ -5,19 +5,20 @@ Newton step of the host's interior-point controller it assembles the barrier-wei
 matrix on a fixed band pattern (order up to 256), factors it as L D L^T in FP32 with the
 right-hand side folded in, solves for the search direction and returns it with a pivot report.
 Packets arrive and leave on two 64-bit AXI4-Stream ports on `fabric_clk` (100 MHz), and the
-arithmetic runs on `core_clk` (127.5 MHz). It is one flat block on IHP SG13G2 with four update
+arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It is one flat block on IHP SG13G2 with four update
 lanes and 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The picture is release 2.0's placed design before the clock tree (layout of commit d117515):
+The picture is release 3.0's placed design before the clock tree (layout of commit 0e5ef89):
 SRAMs in blue, the northeast keep-out in dark blue, every pin on the south edge.
 
 ## Releases
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|
-| 2.0 | mainline, RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
+| 3.0 | mainline, RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
+| 2.0 | eec0d44 (`make release-2.0`), RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
 | 1.0 | 3e1a4bf, clean clone | signed layout, final DEF 39282d08... | SIGNOFF OPEN, 28 pass, open: mutants (25 of 30, bar 26); `--release`: FAIL on mutants | setup +0.693 ns, hold +0.366/+0.120 ns, 119.0 mW, IR 0.068% |
 | 1.1 | bdf4abe, working build (layout equal to a clean clone's) | final DEF 5c0335ee..., ECO on 1.0's routed database: 42 cells added, 0 moved, removed or resized, 199 nets rerouted | **SIGNOFF PASS**, 30 checks pass; `--release`: SIGNOFF PASS, 31 pass | setup +0.693 ns, hold +0.366/+0.120 ns, 119.1 mW, IR 0.068%, mutants 26 of 30 |
 
@@ -33,6 +34,28 @@ commit, as a clone without its whole history does. At commit 280ae73 both target
 signed final DEFs byte for byte (run `released_rebuild`). `make release-signoff` runs both releases'
 sign-off and own checks in that tree. Their configurations (`signoff/whakatane_ldl.toml` and
 `signoff/whakatane_ldl_1_1.toml`) are in that tree, and their rows stay in `runs/signoff.csv`.
+
+### Release 3.0
+
+Release 3.0 is the 140 MHz speed grade of release 2.0 (`signoff/whakatane_ldl_3_0.toml`): the
+same RTL, bench, outline, keep-out, pins and pin order, with `core_clk` at 7.14 ns. It is
+**signed off**: the whole sign-off with `--record -j 6` and the machine to itself gave SIGNOFF
+PASS with 30 checks, and `--release -j 6` SIGNOFF PASS with 31 checks and the record 18 of 18,
+on the layout of commit 0e5ef89 (final DEF 2facae22...). Setup keeps +0.026 ns at slow on one
+level-2 gate enable (next endpoint +0.347 ns), hold +0.115 ns at fast; the workload draws
+74.61 mW at 140 MHz (goal 90), idle 6.03 mW (bar 12), the step stays at 9,185 cycles (65.6 us).
+The frozen check keeps release 2.0's ports, pins, pin order and outline with 0 changes. The
+project's checks all passed. Records: `runs/timing_3_0.rst` (release 2.0 at 7.14 ns),
+`runs/layout_3_0.rst` (the layouts), `runs/release_3_0.rst`. Release 2.0 is rebuilt from the
+tree of commit eec0d44 by `make release-2.0` (final DEF checked against ade0a431... byte for
+byte), and `make signoff` re-signs it from that tree with release 1.0's layout as its frozen
+start (shown once with `--only frozen`: 4 of 4 pass). CI builds the mainline (release 3.0);
+releases 1.0, 1.1 and 2.0 are rebuilt by their own targets and by `make signoff`.
+
+Open for release 3.0: the setup margin of +0.026 ns rests on one path where the router's
+extraction read 0.27 ns more than sign-off, beyond the route stage's 0.10 ns margin; no ECO was
+run on it. `make signoff` was not run as a whole. Release 1.0's mutation `tool:` row was not
+tried again. The timed CI run of the final commit was started but its time is not recorded here.
 
 ### Release 2.0
 
