@@ -55,7 +55,7 @@ releases 1.0, 1.1 and 2.0 are rebuilt by their own targets and by `make signoff`
 Open for release 3.0: the setup margin of +0.026 ns rests on one path where the router's
 extraction read 0.27 ns more than sign-off, beyond the route stage's 0.10 ns margin; no ECO was
 run on it. `make signoff` was not run as a whole. Release 1.0's mutation `tool:` row was not
-tried again. The timed CI run of the final commit was started but its time is not recorded here.
+tried again. CI in a clean clone of 00255b8 (the last code change) passed in 2,050 s (34.2 min), above the 30-minute aim.
 
 ### Release 2.0
 
