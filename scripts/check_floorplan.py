@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -26,6 +27,9 @@ FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
 SCAN_MASTER = re.compile(r"^sg13g2_sdf")
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER_MASTER = re.compile(r"^sg13g2_inv_")
+TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_FLOP_INPUTS = ("D", "SCD", "SCE")
+ADDED_HEADER = ["instance", "master", "x_um", "y_um"]
 
 
 class InputError(Exception):
@@ -72,6 +76,18 @@ def read_lef(paths):
     return [name for name in layers if name not in ("OVERLAP",)], vias, masters
 
 
+def setup_lefs(setup):
+    script = f"source {{{setup}}}\nputs $tech_lef\nputs $cell_lef\nputs [join $macro_lefs \\n]\n"
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise InputError(f"cannot read {setup}: {error}")
+    paths = result.stdout.split()
+    if result.returncode != 0 or len(paths) < 3:
+        raise InputError(f"cannot read {setup}: {result.stderr.strip()}")
+    return paths
+
+
 # DEF
 def statements(lines, start, end_word):
     statement = []
@@ -86,7 +102,7 @@ def statements(lines, start, end_word):
     raise InputError(f"section {end_word} has no end")
 
 
-def read_def(path):
+def read_def(path, wiring=True):
     with open(path) as handle:
         lines = handle.read().splitlines()
     design = {"components": {}, "pins": {}, "nets": {}, "net_of": {}, "rows": [], "blockages": [],
@@ -108,9 +124,12 @@ def read_def(path):
             design["rows"].append((x, y, x + count * step))
         elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
             seen.add(keyword)
-            parse = globals()["parse_" + keyword.lower()]
-            for statement in statements(lines, number, keyword):
-                parse(design, statement)
+            if keyword == "NETS" and not wiring:
+                number = read_connections(design, lines, number)
+            elif keyword != "SPECIALNETS" or wiring:
+                parse = globals()["parse_" + keyword.lower()]
+                for statement in statements(lines, number, keyword):
+                    parse(design, statement)
             while lines[number].split()[:2] != ["END", keyword]:
                 number += 1
     missing = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS"} - seen
@@ -123,9 +142,11 @@ def parse_components(design, words):
     if words[0] != "-" or "+" not in words:
         raise InputError("component: " + " ".join(words))
     name, master = words[1], words[2]
-    status = words[words.index("+") + 1]
-    if status in ("PLACED", "FIXED", "FIRM"):
-        at = words.index("(", words.index("+"))
+    # The placement can follow other attributes (+ SOURCE DIST + PLACED ...)
+    status = [index for index, word in enumerate(words[3:], 3)
+              if word in ("PLACED", "FIXED", "FIRM") and words[index - 1] == "+"]
+    if status:
+        at = status[0] + 1
         design["components"][name] = (master, int(words[at + 1]), int(words[at + 2]), words[at + 4])
     else:
         design["components"][name] = (master, None, None, None)
@@ -167,6 +188,36 @@ def parse_nets(design, words):
     for index, word in enumerate(words):
         if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
             design["signal_layers"][words[index + 1]] += 1
+
+
+def read_connections(design, lines, start):
+    # Connections only: the wiring that follows them is skipped line by line
+    name = None
+    members = []
+    for number in range(start, len(lines)):
+        line = lines[number].lstrip()
+        if line.startswith("END NETS"):
+            return number
+        if line.startswith("- "):
+            words = line.split()
+            name = words[1]
+            members = design["nets"][name] = []
+            words = words[2:]
+        elif name is None:
+            continue
+        else:
+            words = line.split()
+        index = 0
+        while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+            component, pin = words[index + 1], words[index + 2]
+            if component == "PIN":
+                pin = pin.replace("\\", "")
+            members.append((component, pin))
+            design["net_of"][(component, pin)] = name
+            index += 4
+        if index < len(words):
+            name = None
+    raise InputError("section NETS has no end")
 
 
 def parse_specialnets(design, words):
@@ -213,6 +264,49 @@ def parse_vias(design, words):
     design["vias"][words[1]] = layers
 
 
+# SPARES
+def tie_nets(design, masters):
+    nets = set()
+    components = design["components"]
+    for net, members in design["nets"].items():
+        drivers = ["PIN" if component == "PIN" else components[component][0] for component, pin in members
+                   if component == "PIN" or masters[components[component][0]]["pins"].get(pin) == "OUTPUT"]
+        if drivers and all(master in TIE_MASTERS for master in drivers):
+            nets.add(net)
+    return nets
+
+
+def cell_centre(design, masters, name):
+    master, x, y, orient = design["components"][name]
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / design["units"] + width / 2, y / design["units"] + height / 2
+
+
+def find_spares(design, masters):
+    """Spare cells by their connections: inputs tied off or open, outputs open."""
+    ties = tie_nets(design, masters)
+    net_of = design["net_of"]
+    spares = {}
+    for name, (master, *_) in design["components"].items():
+        data = masters[master]
+        if master in TIE_MASTERS or data["class"] == "BLOCK" or FILL_MASTER.match(master) \
+                or data["class"] in ("CORE WELLTAP", "CORE SPACER"):
+            continue
+        inputs = [pin for pin, direction in data["pins"].items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in data["pins"].items() if direction == "OUTPUT"]
+        if not inputs and not outputs:
+            continue
+        # A spare flop keeps its clock and reset, so only its data and scan inputs are looked at
+        if SCAN_MASTER.match(master):
+            inputs = SPARE_FLOP_INPUTS
+        if all(net_of.get((name, pin)) in ties or (name, pin) not in net_of for pin in inputs) \
+                and not any((name, pin) in net_of for pin in outputs):
+            spares[name] = master
+    return spares
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -242,7 +336,49 @@ def find_macro(design, masters, name):
     return {"name": component, "orient": orient, "box": (x, y, x + width, y + height)}
 
 
-def check_outline(report, design, masters, placed):
+def read_added(path, masters):
+    cells = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    while lines and lines[0].startswith("#"):
+        lines.pop(0)
+    if not lines or lines[0].split("\t") != ADDED_HEADER:
+        raise InputError(f"{path}: header {lines[0] if lines else ''!r}, expected {' '.join(ADDED_HEADER)}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 4 or not fields[0]:
+                raise ValueError
+            x, y = float(fields[2]), float(fields[3])
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed line {line!r}")
+        if fields[1] not in masters:
+            raise InputError(f"{path}:{number}: master {fields[1]} is in no LEF")
+        cells.append((fields[0], fields[1], x, y))
+    if not cells:
+        raise InputError(f"{path}: no cells listed")
+    return cells
+
+
+def check_added(report, design, placed, added):
+    units = design["units"]
+    faults = []
+    seen = set()
+    for name, master, x, y in added:
+        layout = design["components"].get(name)
+        if name in seen:
+            faults.append(f"{name} listed twice")
+        elif name in placed["components"]:
+            faults.append(f"{name} was placed already")
+        elif layout is None or layout[0] != master:
+            faults.append(f"{name} ({master}) not in the layout")
+        elif layout[1] is None or abs(layout[1] - x * units) > 5 or abs(layout[2] - y * units) > 5:
+            faults.append(f"{name} listed at ({x}, {y}), placed at {layout[1:3]}")
+        seen.add(name)
+    report.check("added cells", not faults, f"{len(added)} listed, {len(faults)} faults {faults[:3]}")
+
+
+def check_outline(report, design, masters, placed, added):
     units = design["units"]
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -270,9 +406,11 @@ def check_outline(report, design, masters, placed):
             macros += area
         elif not FILL_MASTER.match(master) and data["class"] not in ("CORE WELLTAP", "CORE SPACER"):
             cells += area
-    utilization = 100.0 * (cells + macros) / usable
+    extra = sum(masters[master]["size"][0] * masters[master]["size"][1] for _, master, _, _ in added)
+    utilization = 100.0 * (cells + extra + macros) / usable
+    added_text = f" placed and {extra:.0f} um2 added by the ECO" if added else ""
     report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"{utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                 f"{utilization:.2f}% (cells {cells:.0f} um2{added_text}, macros {macros:.0f} um2, "
                  f"core less keep-out {usable:.0f} um2), allowed {UTILIZATION[0]}..{UTILIZATION[1]}")
     return keepout
 
@@ -467,9 +605,10 @@ def source_net(design, masters, net):
     return None if inverted else net
 
 
-def check_chains(report, design, masters, chains):
+def check_chains(report, design, masters, chains, spares):
     net_of = design["net_of"]
     components = design["components"]
+    spare_flops = {name for name, master in spares.items() if SCAN_MASTER.match(master)}
     report.check("chain count", sorted(chains) == list(range(CHAINS)), f"{len(chains)} chains, {CHAINS} wanted")
     lengths = defaultdict(list)
     faults = []
@@ -505,9 +644,14 @@ def check_chains(report, design, masters, chains):
                         if clock_port(design, masters, net_of.get((d, "CLK")), cache) != domain]
             if FIRST_STAGE_NAME.search(last) or crossing:
                 faults.append(f"chain {chain} ends on synchronizer stage {last}")
-    unlisted = [name for name, data in components.items() if SCAN_MASTER.match(data[0]) and name not in listed]
+    unlisted = sorted(name for name, data in components.items()
+                      if SCAN_MASTER.match(data[0]) and name not in listed and name not in spare_flops)
     report.check("chain stitching", not faults and not unlisted,
-                 f"{len(faults)} faults {faults[:3]}, {len(unlisted)} scan flops on no chain")
+                 f"{len(faults)} faults {faults[:3]}, {len(unlisted)} scan flops on no chain {unlisted[:3]}")
+    chained = sorted(spare_flops & listed)
+    report.check("spare flops", not chained,
+                 f"{len(spare_flops)} found by their connections and left off the chains, "
+                 f"{len(chained)} on a chain {chained[:3]}")
     uneven = {domain: (min(values), max(values)) for domain, values in lengths.items() if max(values) - min(values) > 1}
     report.check("chain balance", set(lengths) == {"core_clk", "fabric_clk"} and not uneven,
                  ", ".join(f"{domain}: {len(values)} chains of {min(values)}..{max(values)}"
@@ -521,6 +665,8 @@ def main():
     parser.add_argument("--chains", default=os.path.join(root, "build/pnr/chains.txt"))
     parser.add_argument("--placed-def", help="placed design whose cells give the utilization before the tree "
                         "(default: --def)")
+    parser.add_argument("--added", help="cells added by an ECO on the layout (instance, master, x_um, y_um), "
+                        "counted on top of the placed design's")
     parser.add_argument("--settings", nargs="*", default=None, help="flow scripts with routing layer settings")
     arguments = parser.parse_args()
 
@@ -541,12 +687,15 @@ def main():
     design = read_def(arguments.def_file)
     chains = read_chains(arguments.chains)
     placed = read_def(arguments.placed_def) if arguments.placed_def else design
-    keepout = check_outline(report, design, masters, placed)
+    added = read_added(arguments.added, masters) if arguments.added else []
+    keepout = check_outline(report, design, masters, placed, added)
+    if arguments.added:
+        check_added(report, design, placed, added)
     check_keepout(report, design, masters, layers, lef_vias, keepout)
     gap = check_macros(report, design, masters)
     check_pins(report, design, gap)
     check_layers(report, design, layers, settings)
-    check_chains(report, design, masters, chains)
+    check_chains(report, design, masters, chains, find_spares(design, masters))
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

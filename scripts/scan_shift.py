@@ -14,6 +14,10 @@ HARNESS = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
 CLOCK_GATE_MODEL = ROOT / "tests" / "scan" / "clock_gate_cell.sv"
 CHAIN_COUNT = 16
 PRBS_TAPS = {11: (11, 9), 12: (12, 11, 10, 4), 13: (13, 12, 11, 8), 14: (14, 13, 12, 2), 15: (15, 14)}
+TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_FLOP_INPUTS = ("D", "SCD", "SCE")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\((.*?)\)(?=\s*,|\s*$)", re.S)
 
 
 class CheckError(Exception):
@@ -110,6 +114,65 @@ def write_cell_models(kit, work):
     run(["yosys", "-q", "-p", "; ".join([f"read_liberty -lib {lib}" for lib in sram])
          + f"; write_verilog -noattr -blackboxes {macros}"], work / "macros.log", timeout=300)
     return [cells, macros]
+
+
+def pin_directions(kit):
+    directions = {}
+    for path in [kit["cell_lef"], *kit["macro_lefs"]]:
+        master = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = directions.setdefault(words[1], {})
+            elif master is not None and words[:1] == ["PIN"]:
+                pin = words[1].split("[")[0]
+            elif master is not None and pin is not None and words[:1] == ["DIRECTION"]:
+                master[pin] = words[1].rstrip(";")
+                pin = None
+    if not directions:
+        raise CheckError("no cells in the kit's LEF files")
+    return directions
+
+
+def net_names(value):
+    value = value.strip()
+    if value.startswith("{") and value.endswith("}"):
+        value = value[1:-1]
+    return [name.strip().replace("\\", "") for name in value.split(",") if name.strip()]
+
+
+def scan_flops(text, directions):
+    """Scan flops of the netlist, and those among them that are spares by their connections."""
+    instances = []
+    drivers = {}
+    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", text, re.M):
+        bits = range(min(int(match.group(1)), int(match.group(2))),
+                     max(int(match.group(1)), int(match.group(2))) + 1) if match.group(1) else [None]
+        for bit in bits:
+            drivers.setdefault(match.group(3) if bit is None else f"{match.group(3)}[{bit}]", set()).add("port")
+    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=", text, re.M):
+        drivers.setdefault(match.group(1).replace("\\", ""), set()).add("assign")
+    for master, name, body in INSTANCE.findall(text):
+        if master not in directions:
+            continue
+        pins = {pin: net_names(value) for pin, value in CONNECTION.findall(body)}
+        for pin, nets in pins.items():
+            if directions[master].get(pin) == "OUTPUT":
+                for net in nets:
+                    drivers.setdefault(net, set()).add(master)
+        if re.match(r"sg13g2_sdf", master):
+            instances.append((name.replace("\\", ""), master, pins))
+    ties = {net for net, masters in drivers.items() if masters <= TIE_MASTERS}
+    flops = set()
+    spares = set()
+    for name, master, pins in instances:
+        flops.add(name)
+        tied = all(all(net in ties for net in pins.get(pin, [])) for pin in SPARE_FLOP_INPUTS)
+        open_outputs = not any(pins.get(pin) for pin, direction in directions[master].items()
+                               if direction == "OUTPUT")
+        if tied and open_outputs:
+            spares.add(name)
+    return flops, spares
 
 
 def netlist_cells(netlist):
@@ -218,14 +281,19 @@ def main():
     netlist = write_netlist(args.def_file, kit, work) if args.def_file else Path(args.netlist).resolve()
     require(netlist, "netlist")
 
-    # Every chained instance must be a scan flop of the netlist
+    # Every chained instance must be a scan flop of the netlist, and every scan flop but the spares
+    # must be chained
     text = netlist.read_text(errors="replace")
-    scan_flops = {name.replace("\\", "") for name in
-                  re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)\s", text, re.M)}
+    flops, spares = scan_flops(text, pin_directions(kit))
     listed = {name.replace("\\", "") for entry in chains.values() for name in entry["instances"]}
-    if listed != scan_flops:
-        raise CheckError(f"chain list and netlist disagree: {len(listed - scan_flops)} listed flops "
-                         f"missing from the netlist, {len(scan_flops - listed)} scan flops on no chain")
+    missing = sorted(listed - flops)
+    unchained = sorted(flops - spares - listed)
+    chained_spares = sorted(spares & listed)
+    if missing or unchained or chained_spares:
+        raise CheckError(f"chain list and netlist disagree: {len(missing)} listed flops missing from the "
+                         f"netlist {missing[:3]}, {len(unchained)} scan flops on no chain {unchained[:3]}, "
+                         f"{len(chained_spares)} spare flops on a chain {chained_spares[:3]}")
+    print(f"{len(flops)} scan flops, {len(spares)} of them spares by their connections and left off the chains")
 
     models = write_cell_models(kit, work)
     modelled = set()
