@@ -163,12 +163,82 @@ points tables with the broadcast registers renamed          2     no pivot broad
 points tables missing (tables of an earlier run)            2     timing table missing
 ==========================================================  ====  ======================================
 
+Routed slack on sign-off's parasitics
+-------------------------------------
+
+On release 3.0's layout every stage held its margin against the router's extraction (routed
++0.296 ns in the final stage's log), while sign-off read the same layout at +0.026 ns. The
+routed figure is therefore taken twice. Beside the router's extraction, the check reads
+sign-off's parasitics of the same layout (the slow corner's SPEF in the sign-off run's
+``parasitics`` folder) into the design set-up of the correlation run and takes the WNS. Each
+stage's drop is judged against the lower of the two. ``make correlation`` takes the SPEF from
+``CORRELATION_SPEF``, by default that of ``make signoff-layout``'s run, so the sign-off run comes
+first.
+
+The SPEF counts only where it belongs to the DEF under test. Sign-off's report, one level above
+its ``parasitics`` folder, holds the SHA-256 of each input under the path that the configuration
+names, and the entry for the DEF must equal the DEF's own hash. In the timing session, a net or
+pin in the SPEF that the layout lacks, a loaded driver without parasitics or one with part of
+them stops the check. Drivers without loads may go without parasitics. A SPEF that is missing,
+not named or unreadable is a check that could not run (exit 2).
+
+Sign-off reads the platform's copy of the SG13G2 cell library (revision 0.1.3), while the
+technology set-up of the flow reads the kit's (revision 0.1.4). Sign-off's parasitics are
+therefore timed with the copy that sign-off reads (``CORRELATION_LIBERTY``, the macros' views
+as in the set-up). With the kit's library the same session read -0.101 ns on the same path,
+0.127 ns below sign-off, so most of the router's gap on this path (0.27 ns) is the library and
+not the extraction.
+
+The run "margins on sign-off's parasitics" judged release 3.0's final DEF (commit 0e5ef89,
+SHA-256 2facae22...) with its logs in ``build/pnr``, and the SPEF of sign-off run
+``whakatane_ldl_3_0``, whose report names the same DEF hash. ``make correlation`` took about 7
+minutes on two threads. Its figures:
+
+::
+
+   MARGINS sign-off parasitics on every loaded net (33 drivers without loads unannotated), worst path
+     u_solver_core.gen_lane[3].u_lane.pv_slot[1]$_DFFE_PP0P_/Q to u_solver_core.gen_lane[3].u_lane.u_read_gate.u_cell/GATE
+   MARGINS routed WNS 0.296 ns on the router's extraction (final.log), 0.026 ns on sign-off's parasitics, judged on 0.026 ns
+
+==============  ========  ======  ====  ==============  ======
+Stage           WNS (ns)  Margin  Held  Drop to routed  Within
+==============  ========  ======  ====  ==============  ======
+placement       +0.812    0.60    yes   0.786           no
+clock_tree      +0.717    0.60    yes   0.691           no
+global_route    +0.219    0.05    yes   0.193           no
+detailed_route  +0.296    0.10    yes   0.270           no
+==============  ========  ======  ====  ==============  ======
+
+The stage margins fail with four misses (exit 1), where the same layout passed on the router's
+extraction alone (drop from placement 0.516 ns). The 0.786 ns drop from placement is the miss
+that release 3.1 mends. The correlation in the same run passed at 1.74% against 5%. The 33
+drivers without parasitics are unused read data outputs of ``u_sched_bank``.
+
+Each case below ran once with ``--check margins`` on release 3.0's DEF and logs, from copies
+outside the tree that were then removed. The first case ran through ``make correlation`` with
+``CORRELATION_SPEF`` set.
+
+======================================================  ====  ============================================
+Input                                                   Exit  Message
+======================================================  ====  ============================================
+SPEF of layout ``taps`` (its report names a41a2ef4...)  2     from sign-off of another build/pnr/final.def
+SPEF of ``taps`` beside a report that names 2facae22    2     the SPEF names nets or pins that the layout
+                                                              lacks (STA-1647 to 1652)
+SPEF cut at a net boundary (107,010 of 185,077 nets)    2     78,034 loaded drivers without parasitics
+SPEF cut at 120 MB, inside a net                        2     timing session failed (SPEF syntax error)
+SPEF missing                                            2     sign-off parasitics missing
+SPEF without a sign-off report beside it                2     sign-off report missing
+no SPEF named                                           2     no sign-off parasitics named
+======================================================  ====  ============================================
+
 Not checked
 -----------
 
-- The sign-off SPEF. Its slack at the slow corner is in the sign-off record.
+- Sign-off's parasitics at the fast and typical corners, and sign-off's own timer. The margins
+  time the slow corner's SPEF with the router's timer and sign-off's copy of the cell library.
 - The gap between the two extractions. This check's extraction reads +0.881 ns where the final
-  stage's log reads +0.787 ns from the router's extraction, and the margins use the latter.
+  stage's log reads +0.787 ns from the router's extraction, and the margins use the latter
+  beside sign-off's parasitics.
 - The fast corner, hold, the shift mode and TNS.
 - Clock nets in the net report, which covers data path stages only. The clock's share is in the
   shift up to the startpoint.

@@ -50,11 +50,11 @@ The project's checks ran on the same build (``make -k check-floorplan check-layo
 scan-shift correlation handoff compare-views idle-power``). Floorplan and scan passed 25 of 25
 at 62.4% utilization before the tree, the layout check passed with router DRC 0, four-state
 passed (348 samples), all 16 chains shifted at 25 MHz, correlation read 1.74% against 5%, every
-stage held its margin, and idle power read 6.03 mW against the bar of 12 mW. The hand-off
-check first stopped on the functional views: it read the clock period from the constraints'
-text, where the period is now a variable. It now takes that period from design.json (commit
-90ac85c, shown rejecting a 7.14 ns view against a 7.84 ns period), and ``make handoff
-compare-views`` then passed.
+stage held its margin on the router's extraction (but not on sign-off's, see below), and idle
+power read 6.03 mW against the bar of 12 mW. The hand-off check first stopped on the functional
+views: it read the clock period from the constraints' text, where the period is now a variable.
+It now takes that period from design.json (commit 90ac85c, shown rejecting a 7.14 ns view
+against a 7.84 ns period), and ``make handoff compare-views`` then passed.
 
 ::
 
@@ -63,6 +63,14 @@ compare-views`` then passed.
    clock_tree         0.717    0.60   yes   0.421    yes
    global_route       0.219    0.05   yes  -0.077    yes
    detailed_route     0.296    0.10   yes   0.000    yes
+
+The stage-margin target was met only on the router's extraction. The table judges the drop to
+the routed slack of the final stage's log (+0.296 ns), so placement's +0.812 ns falls by 0.516
+ns, within its 0.60 ns margin. Sign-off (run ``whakatane_ldl_3_0``) times the same layout on its
+own extraction at +0.026 ns, a drop of 0.786 ns from placement, so the target was missed. The
+check did not read sign-off's parasitics at the time. It does now, and fails on this layout (run
+record *Wire estimate correlation and stage margins*, section Routed slack on sign-off's
+parasitics).
 
 Slack by class
 --------------

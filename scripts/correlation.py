@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -36,12 +37,12 @@ GROUPS = ["operand crossbar", "pivot broadcast", "rest"]
 # a bare wire of almost no delay
 RELATIVE_FLOOR = 0.010
 
-TIMING_TCL = """\
+DESIGN_TCL = """\
 set_thread_count {threads}
 
 # DESIGN
 source {tech_setup}
-foreach liberty_file $liberty(slow) {{
+foreach liberty_file {libraries} {{
   read_liberty $liberty_file
 }}
 read_lef $tech_lef
@@ -53,7 +54,9 @@ read_def {layout}
 apply_wire_estimates
 set ::clock_tree_built 1
 read_sdc {sdc}
+"""
 
+TIMING_TCL = DESIGN_TCL + """
 proc write_paths {{file_name path_ends}} {{
   set file [open $file_name w]
   foreach path_end $path_ends {{
@@ -166,6 +169,54 @@ extract_parasitics -ext_model_file {rules}
 write_spef {work}/extracted.spef
 read_spef {work}/extracted.spef"""
 
+# Sign-off's parasitics of the same layout, timed in the design set-up above
+SIGNOFF_TCL = DESIGN_TCL + """
+# SIGN-OFF PARASITICS
+read_spef {spef}
+
+# A driver may go without parasitics only where nothing loads it (unused macro outputs)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unloaded 0
+set loaded 0
+set listing 0
+foreach line [split $annotation "\\n"] {{
+  if {{[regexp {{^Found (\\d+) (partially )?unannotated drivers}} $line -> count partially]}} {{
+    puts $line
+    set listing [expr {{$partially eq ""}}]
+    continue
+  }}
+  if {{!$listing || ![regexp {{^ (\\S+)$}} $line -> name]}} {{
+    continue
+  }}
+  set driver [get_pins -quiet $name]
+  if {{[llength $driver] == 0}} {{
+    set driver [get_ports -quiet $name]
+  }}
+  if {{[llength $driver] != 1}} {{
+    error "unannotated driver $name not found"
+  }}
+  set net [get_nets -quiet -of_objects $driver]
+  set loads {{}}
+  if {{[llength $net] == 1}} {{
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \\
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }}
+  if {{[llength $loads] == 0}} {{
+    incr unloaded
+  }} else {{
+    incr loaded
+    puts "UNANNOTATED LOAD $name [llength $loads]"
+  }}
+}}
+puts "UNANNOTATED $unloaded unloaded $loaded loaded"
+puts [format "WNS signoff %.3f" [worst_slack -max]]
+set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+puts "WORST [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]"
+puts "TIMING DONE"
+"""
+
 # The global router leaves nets with wires alone, so the detailed routes are dropped first (in
 # this session only). The global routes take the layer settings of the route stage.
 GLOBAL_ROUTE_TCL = """\
@@ -228,6 +279,89 @@ def read_margins(tech_setup):
     return margins
 
 
+def run_openroad(args, name, text):
+    script = os.path.join(args.work, f"{name}.tcl")
+    with open(script, "w") as out:
+        out.write(text)
+    log_path = os.path.join(args.work, f"{name}.log")
+    with open(log_path, "w") as log:
+        try:
+            process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit", "-threads",
+                                        str(args.threads), script], stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except FileNotFoundError:
+            raise CheckError("openroad is not on PATH")
+        try:
+            returncode = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"{name} run exceeded {args.timeout} s, see {log_path}")
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    if returncode != 0 or "TIMING DONE" not in text:
+        raise CheckError(f"{name} run failed (exit {returncode}), see {log_path}")
+    return text, log_path
+
+
+# SIGN-OFF PARASITICS
+# Sign-off writes its report one level above the parasitics folder, with the hash of every input
+# under the path that its configuration names. The SPEF counts only where that report names this
+# DEF by path and hash.
+def check_signoff_source(args):
+    spef = require_file(args.signoff_spef, "sign-off parasitics")
+    report_path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(spef))), "report.json")
+    require_file(report_path, "sign-off report")
+    try:
+        with open(report_path) as stream:
+            inputs = json.load(stream)["inputs"]
+        if not isinstance(inputs, dict):
+            raise TypeError
+    except (ValueError, KeyError, TypeError):
+        raise CheckError(f"no input hashes in {report_path}")
+    key = os.path.relpath(os.path.abspath(args.layout))
+    if key not in inputs:
+        raise CheckError(f"{report_path} names no input {key}, so {spef} can't be tied to the layout")
+    if inputs[key] != file_hash(args.layout):
+        raise CheckError(f"{spef} is from sign-off of another {key} (sha256 {inputs[key][:8]}...)")
+    print(f"MARGINS sign-off parasitics {spef}, from the run on {key} ({report_path})")
+
+
+def signoff_slack(args):
+    libraries = "$liberty(slow)"
+    if args.signoff_liberty:
+        libraries = "{" + " ".join(os.path.abspath(require_file(name, "sign-off Liberty"))
+                                   for name in args.signoff_liberty) + "}"
+    text, log_path = run_openroad(args, "signoff_spef", SIGNOFF_TCL.format(
+        libraries=libraries, threads=args.threads, tech_setup=os.path.abspath(args.tech_setup),
+        layout=os.path.abspath(args.layout), sdc=os.path.abspath(args.sdc),
+        spef=os.path.abspath(args.signoff_spef)))
+
+    # A SPEF of another netlist names nets and pins that the layout lacks, and leaves drivers
+    # of the layout without parasitics
+    unknown = [line for line in text.splitlines() if line.startswith("[WARNING STA-") and "not found" in line]
+    if unknown:
+        raise CheckError(f"the sign-off SPEF names nets or pins that the layout lacks ({len(unknown)} warnings, "
+                         f"first: {unknown[0]})")
+    annotation = re.search(r"^Found (\d+) unannotated drivers\.$.*?^Found (\d+) partially unannotated drivers\.$",
+                           text, re.M | re.S)
+    unannotated = re.search(r"^UNANNOTATED (\d+) unloaded (\d+) loaded$", text, re.M)
+    slack = re.search(r"^WNS signoff (\S+)$", text, re.M)
+    worst = re.search(r"^WORST (\S+) (\S+)$", text, re.M)
+    if annotation is None or unannotated is None or slack is None or worst is None:
+        raise CheckError(f"no annotation report, WNS or worst path in {log_path}")
+    if int(unannotated.group(2)) or int(annotation.group(2)):
+        raise CheckError(f"sign-off SPEF leaves {unannotated.group(2)} loaded drivers without parasitics and "
+                         f"{annotation.group(2)} in part, see {log_path}")
+    try:
+        value = float(slack.group(1))
+    except ValueError:
+        raise CheckError(f"unparsed WNS '{slack.group(1)}' in {log_path}")
+    print(f"MARGINS sign-off parasitics on every loaded net ({unannotated.group(1)} drivers without loads "
+          f"unannotated), worst path {worst.group(1)} to {worst.group(2)}")
+    return value
+
+
 # STAGE MARGINS
 def check_margins(args, log_dir):
     margins = read_margins(args.tech_setup)
@@ -245,9 +379,16 @@ def check_margins(args, log_dir):
     if recorded != file_hash(args.layout):
         raise CheckError(f"{args.layout} is not the final.def that {final_log} wrote")
 
-    routed = last_match(final_log, ROUTED_SLACK[1])
+    # The routed figure is the lower of the router's extraction and sign-off's parasitics
+    if not args.signoff_spef:
+        raise CheckError("no sign-off parasitics named (--signoff-spef)")
+    check_signoff_source(args)
+    router = last_match(final_log, ROUTED_SLACK[1])
+    signoff = signoff_slack(args)
+    routed = min(router, signoff)
     failures = 0
-    print(f"MARGINS routed extracted WNS {routed:.3f} ns ({ROUTED_SLACK[0]})")
+    print(f"MARGINS routed WNS {router:.3f} ns on the router's extraction ({ROUTED_SLACK[0]}), "
+          f"{signoff:.3f} ns on sign-off's parasitics, judged on {routed:.3f} ns")
     print(f"{'stage':16s} {'WNS':>7s} {'margin':>7s} {'held':>5s} {'drop':>7s} {'within':>6s}")
     for stage in STAGES:
         log_name, pattern = STAGE_SLACK[stage]
@@ -264,36 +405,16 @@ def check_margins(args, log_dir):
 
 # CORRELATION
 def run_timing(args, tables):
-    script = os.path.join(args.work, "timing.tcl")
     if args.spef:
         parasitics = f"read_spef {require_file(args.spef, 'parasitics')}"
     else:
         parasitics = EXTRACT_TCL.format(rules=require_file(args.rules, "extraction rules"), work=tables)
-    with open(script, "w") as out:
-        out.write(TIMING_TCL.format(
-            threads=args.threads, tech_setup=os.path.abspath(args.tech_setup),
-            layout=os.path.abspath(args.layout), sdc=os.path.abspath(args.sdc),
-            parasitics=parasitics,
-            estimate=GLOBAL_ROUTE_TCL if args.estimate == "global_routing" else "estimate_parasitics -placement",
-            paths=args.paths, last=args.paths - 1, broadcast=BROADCAST_END, work=tables))
-    log_path = os.path.join(args.work, "timing.log")
-    with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-exit", "-threads",
-                                        str(args.threads), script], stdout=log, stderr=subprocess.STDOUT,
-                                       start_new_session=True)
-        except FileNotFoundError:
-            raise CheckError("openroad is not on PATH")
-        try:
-            returncode = process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            raise CheckError(f"timing run exceeded {args.timeout} s, see {log_path}")
-    with open(log_path, errors="replace") as log:
-        text = log.read()
-    if returncode != 0 or "TIMING DONE" not in text:
-        raise CheckError(f"timing run failed (exit {returncode}), see {log_path}")
+    text, log_path = run_openroad(args, "timing", TIMING_TCL.format(libraries="$liberty(slow)",
+        threads=args.threads, tech_setup=os.path.abspath(args.tech_setup),
+        layout=os.path.abspath(args.layout), sdc=os.path.abspath(args.sdc),
+        parasitics=parasitics,
+        estimate=GLOBAL_ROUTE_TCL if args.estimate == "global_routing" else "estimate_parasitics -placement",
+        paths=args.paths, last=args.paths - 1, broadcast=BROADCAST_END, work=tables))
     for label in ("extracted", "estimate"):
         match = re.search(rf"^WNS {label} (\S+)$", text, re.M)
         if not match:
@@ -498,6 +619,9 @@ def main():
                                                         "platforms/ihp-sg13g2/rcx_patterns.rules"))
     parser.add_argument("--estimate", choices=["placement", "global_routing"], default="placement")
     parser.add_argument("--spef", help="extracted parasitics to read instead of extracting")
+    parser.add_argument("--signoff-spef", help="sign-off's parasitics of the same layout, for the stage margins")
+    parser.add_argument("--signoff-liberty", nargs="+",
+                        help="the slow Liberty files that sign-off reads, to time its parasitics as it does")
     parser.add_argument("--tables", help="timing tables of an earlier run, to check without a new one")
     parser.add_argument("--work", required=True)
     parser.add_argument("--paths", type=int, default=2000)

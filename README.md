@@ -45,7 +45,10 @@ on the layout of commit 0e5ef89 (final DEF 2facae22...). Setup keeps +0.026 ns a
 level-2 gate enable (next endpoint +0.347 ns), hold +0.115 ns at fast; the workload draws
 74.61 mW at 140 MHz (goal 90), idle 6.03 mW (bar 12), the step stays at 9,185 cycles (65.6 us).
 The frozen check keeps release 2.0's ports, pins, pin order and outline with 0 changes. The
-project's checks all passed. Records: `runs/timing_3_0.rst` (release 2.0 at 7.14 ns),
+project's checks all passed, but the stage margins held only on the router's extraction (routed
++0.296 ns, 0.516 ns below placement's +0.812). Sign-off (run `whakatane_ldl_3_0`) reads the
+routed layout at +0.026 ns, 0.786 ns below placement, so the 0.60 ns placement margin was
+missed there. Records: `runs/timing_3_0.rst` (release 2.0 at 7.14 ns),
 `runs/layout_3_0.rst` (the layouts), `runs/release_3_0.rst`. Release 2.0 is rebuilt from the
 tree of commit eec0d44 by `make release-2.0` (final DEF checked against ade0a431... byte for
 byte), and `make signoff` re-signs it from that tree with release 1.0's layout as its frozen
