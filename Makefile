@@ -8,9 +8,17 @@ DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 export CORE_PERIOD_NS := $(shell $(PYTHON) scripts/core_period.py $(DESIGN))
 
-# The mainline is release 3.0. Releases 1.0, 1.1 and 2.0 are rebuilt from their own trees
-# (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
+# The mainline is release 3.1: release 3.0's layout, which a plain build makes in build/pnr, with
+# spare cells and a setup-margin fix added by an ECO on its routed database. SPARES=1 builds
+# release 3.1 in build/spare from release 3.0's final database (section RELEASE 3.1). Releases
+# 1.0, 1.1 and 2.0 are rebuilt from their own trees (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
+SPARES ?=
+ifeq ($(SPARES),)
 WORK := build
+else
+WORK := build/spare
+endif
+RELEASE_PNR := build/pnr
 
 include tools/tools.mk
 
@@ -41,7 +49,7 @@ $(TECH_SETUP) $(TECH_DIR)/setup.mk &: $(TECH_DIR)/inputs.stamp
 
 include $(TECH_DIR)/setup.mk
 
-SYNTH_DIR ?= $(WORK)/synth
+SYNTH_DIR ?= build/synth
 SYNTH_SDC := constraints/func.sdc
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -89,6 +97,7 @@ eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
+ifeq ($(SPARES),)
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tsv \
@@ -123,6 +132,37 @@ $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.stamp
 	$(call RUN_STAGE,route)
 
+else
+# RELEASE 3.1
+# The spare stage takes release 3.0's final database, as a plain build makes it, and the margin
+# fix then saves this folder's routed stage, which the routed repair, fill and GDS take as they
+# take release 3.0's
+$(RELEASE_PNR)/6_final.odb $(RELEASE_PNR)/6_final.stamp $(RELEASE_PNR)/final.def $(RELEASE_PNR)/chains.txt \
+  $(RELEASE_PNR)/3_place.def &: FORCE
+	$(MAKE) SPARES= final
+
+$(PNR_DIR)/5_spares.stamp: $(RELEASE_PNR)/6_final.odb FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) flow/stamp.py $@ $(RELEASE_PNR)/6_final.stamp flow/spare_cells.tcl flow/free_sites.tcl \
+	  flow/eco_route.tcl $(BLOCK_DIR)/spares.tcl $(BLOCK_SETTINGS) $(SDC) /opt/signoff/sdc.tcl
+
+$(PNR_DIR)/5_spares.odb $(PNR_DIR)/spares_added.tsv &: $(PNR_DIR)/5_spares.stamp
+	RELEASE_DIR=$(RELEASE_PNR) $(call RUN_STAGE,spare_cells)
+
+$(PNR_DIR)/5_route.stamp: $(PNR_DIR)/5_spares.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_spares.stamp flow/margin_fix.tcl flow/free_sites.tcl \
+	  flow/eco_route.tcl $(BLOCK_DIR)/margin_splits.tcl
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/margin_added.tsv &: $(PNR_DIR)/5_route.stamp
+	$(call RUN_STAGE,margin_fix)
+
+$(PNR_DIR)/chains.txt: $(RELEASE_PNR)/chains.txt
+	cp $< $@
+
+# Every cell that the ECO added, for the utilization of the floorplan check
+$(PNR_DIR)/eco_added.tsv: $(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv
+	{ cat $(PNR_DIR)/spares_added.tsv; tail -n +2 $(PNR_DIR)/margin_added.tsv; } > $@
+endif
 
 # The ECO stage times the routed database on extracted wires and repairs what is left. With
 # nothing to repair it saves the database unchanged.
@@ -157,11 +197,20 @@ $(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
 	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
+# Release 3.1 is checked on its final layout, which holds the spares, and its utilization is
+# release 3.0's placed cells with every cell that the ECO added
+ifeq ($(SPARES),)
 FLOORPLAN_DEF := $(PNR_DIR)/3_place.def
+FLOORPLAN_INPUTS := $(FLOORPLAN_DEF)
+FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(FLOORPLAN_DEF)
+else
+FLOORPLAN_DEF := $(PNR_DIR)/final.def
+FLOORPLAN_INPUTS := $(FLOORPLAN_DEF) $(RELEASE_PNR)/3_place.def $(PNR_DIR)/eco_added.tsv
+FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(RELEASE_PNR)/3_place.def --added $(PNR_DIR)/eco_added.tsv
+endif
 
-check-floorplan: $(FLOORPLAN_DEF) $(PNR_DIR)/chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --placed-def $(FLOORPLAN_DEF) \
-	  --chains $(PNR_DIR)/chains.txt
+check-floorplan: $(FLOORPLAN_INPUTS) $(PNR_DIR)/chains.txt
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_FLAGS) --chains $(PNR_DIR)/chains.txt
 
 # =============================================================================
 # EQUIVALENCE
@@ -241,7 +290,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDO
 
 .PHONY: ci test-model unit-benches bench-lanes signoff-function signoff-bench signoff-early signoff signoff-layout cases
 
+ifeq ($(SPARES),)
 SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
+else
+SIGNOFF_CONFIG := signoff/$(TOP)_3_1.toml
+endif
 MODEL_TESTS := tests/model
 SIGNOFF_OUT := $(WORK)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -268,16 +321,49 @@ signoff-function:
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
-ci: test-model unit-benches signoff-function bench-lanes place check-floorplan signoff-early gds check-layout equivalence \
-  handoff four-state scan-shift
+# CI runs three jobs side by side: the layout, the function checks, and the other tests followed
+# by release 3.0's checks of its placed design. A job takes four threads, or eight in synthesis
+# and detailed routing. Release 3.1's checks stand in for release 3.0's after placement, so
+# release 3.0 is built up to its final database only.
+CI_JOBS ?= 3
+
+ci:
+	$(MAKE) SPARES= -k -j $(CI_JOBS) --output-sync=target --no-print-directory ci-layout ci-function ci-tests
+
+.PHONY: ci-layout ci-function ci-tests ci-placed ci-spares ci-spares-checks
+.NOTPARALLEL: ci-tests
+
+ci-tests: test-model unit-benches four-state bench-lanes
+
+# signoff-function on four cores
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# Only one make builds layout stages at any time, so that no stage is built twice at once. This
+# one goes up to placement, and release 3.1's make then has release 3.0 built on to its final
+# database.
+ci-layout:
+	$(MAKE) place
+	$(MAKE) ci-spares ci-placed
+
+ci-placed: check-floorplan signoff-early
+
+ci-spares:
+	$(MAKE) SPARES=1 ci-spares-checks
+
+# The checks run in a new make once the final DEF exists, because scan-shift looks for that DEF
+# when make reads this file
+ci-spares-checks: final $(PNR_DIR)/chains.txt
+	$(MAKE) SPARES=1 gds scan-shift handoff check-layout equivalence check-floorplan spare-spacing
 
 signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # Every release is signed off, one after the other: the sign-off command and the project's own
-# checks on each layout, release 3.0 first. Any failure fails the target. A release runs it
-# twice: SIGNOFF_FLAGS=--record writes the figures, and SIGNOFF_FLAGS=--release then compares
-# with them (the command takes the two flags only in separate runs).
+# checks on each layout, release 3.1 first, then 3.0 (a plain build), 2.0, 1.0 and 1.1. Any
+# failure fails the target. A release runs it twice: SIGNOFF_FLAGS=--record writes the figures,
+# and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags only in
+# separate runs).
 SIGNOFF_FLAGS ?=
 # A whole run at the command's default of one job a core ran out of the machine's 47 GB; six jobs
 # peak at about 42 GB
@@ -285,14 +371,16 @@ SIGNOFF_JOBS ?= 6
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-layout || status=1; \
+	$(MAKE) SPARES=1 signoff-layout || status=1; \
+	$(MAKE) release-3.0-signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
 	exit $$status
 
-signoff-layout: gds release-2.0
+signoff-layout: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff compare-views idle-power || status=1; \
+	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff compare-views idle-power \
+	  $(if $(SPARES),spare-spacing) || status=1; \
 	exit $$status
 
 # Small copy of the placed layout for the README
@@ -321,16 +409,36 @@ four-state: $(RTL_FILES)
 # CORRELATION AND STAGE MARGINS
 # =============================================================================
 # The estimate against extraction on the 2,000 worst setup paths, and each stage's setup WNS
-# from its log against its margin. The logs must be those that wrote CORRELATION_DEF.
+# from its log against its margin. The logs must be those that wrote CORRELATION_DEF. The routed
+# slack is the lower of the router's extraction and sign-off's parasitics of the same DEF, so a
+# sign-off run of the layout (signoff-layout, or --only timing) must come first.
 
 .PHONY: correlation
 
 CORRELATION_DEF ?= $(PNR_DIR)/final.def
+CORRELATION_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef
+# Sign-off reads the platform's copy of the cell library, an older revision than the kit's that
+# the flow reads, so its parasitics are timed with that copy
+CORRELATION_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(LIBERTY_SLOW))
+
+# Release 3.1 keeps release 3.0's placement, tree and global routes, so its stage logs are those
+# of 3.0 up to routing, and its own after the ECO
+ifeq ($(SPARES),)
 CORRELATION_LOGS ?= $(PNR_DIR)
+else
+CORRELATION_LOGS ?= $(WORK)/stage_logs
+
+$(CORRELATION_LOGS): $(PNR_DIR)/final.def
+	mkdir -p $@
+	for log in place cts route; do ln -sfn $(abspath $(RELEASE_PNR))/$$log.log $@/$$log.log; done
+	ln -sfn $(abspath $(PNR_DIR))/final.log $@/final.log
+endif
 
 correlation: $(CORRELATION_LOGS)
 	$(PYTHON) scripts/correlation.py --def $(CORRELATION_DEF) --logs $(CORRELATION_LOGS) --tech-setup $(TECH_SETUP) \
-	  --sdc $(SDC) --work $(WORK)/correlation
+	  --sdc $(SDC) --signoff-spef $(CORRELATION_SPEF) --signoff-liberty $(CORRELATION_LIBERTY) \
+	  --work $(WORK)/correlation
 
 # =============================================================================
 # SUPPLY FEED POINTS
@@ -419,6 +527,57 @@ check-layout: $(PNR_DIR)/6_final.odb
 	$(PYTHON) scripts/check_layout.py --log $(PNR_DIR)/check_layout.log --pending signoff/pending
 
 # =============================================================================
+# SPARE CELLS
+# =============================================================================
+# Spares are found by their connections. Every logic cell must have a spare of each type within
+# the plan's distance (Manhattan, between cell centres). The map in doc/ is made from release 3.1.
+
+.PHONY: spare-spacing spare-map
+
+SPARE_LIMIT_UM := 300
+# Room for two fixes of release 1.1's size within the span of its flag wires
+SPARE_ROOM := --room-um 750 --room-flops 14 --room-gates 60
+
+spare-spacing: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/spare_spacing.py --def $< --setup $(TECH_SETUP) --limit-um $(SPARE_LIMIT_UM) $(SPARE_ROOM)
+
+spare-map: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/spare_map.py --def $< --setup $(TECH_SETUP) --out doc/spare_map.tsv
+
+# =============================================================================
+# METAL-ONLY ECO TRIAL
+# =============================================================================
+# A function-preserving change made of spares alone on release 3.1's final database, in a scratch
+# folder outside CI, with the sign-off checks that a metal-only change must pass. It is not
+# released.
+
+.PHONY: metal-eco-trial
+
+METAL_DIR := build/metal/pnr
+METAL_CHANGE := eco/metal_trial.tcl
+
+metal-eco-trial: PNR_DIR := $(METAL_DIR)
+metal-eco-trial:
+	$(MAKE) SPARES=1 final
+	mkdir -p $(METAL_DIR)
+	RELEASE_DIR=build/spare/pnr ECO_CHANGE=$(METAL_CHANGE) $(call RUN_STAGE,metal_eco)
+	signoff run signoff/$(TOP)_3_1_metal.toml --only frozen,timing,routing,antenna -j 4 --out build/metal/signoff
+
+# =============================================================================
+# RELEASE 3.0
+# =============================================================================
+# A plain build makes release 3.0's layout, and its final DEF must equal the signed one byte for
+# byte. Release 3.1 starts from that database.
+
+.PHONY: release-3.0
+
+RELEASE_3_0_DEF := 2facae22868b18c005ffff5708532680228744e8557e5127532938e5da99038a
+
+release-3.0:
+	$(MAKE) SPARES= gds
+	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
+
+# =============================================================================
 # RELEASES 1.0 AND 1.1
 # =============================================================================
 # Both are rebuilt from the whole tree of one commit, the last before the mainline took the
@@ -475,20 +634,32 @@ release-2.0: release-2.0-tree
 release-2.0-signoff: release-2.0 release-1.0 release-1.1
 	$(RELEASE_2_0_MAKE) signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
-# Release 3.0's views against release 2.0's: the abstract's pins and the timing arcs of each mode
-# and corner
-RELEASED_HANDOFF_2_0 := $(RELEASE_2_0_DIR)/build/pnr/handoff
+# The views against the last release's: the abstract's pins and the timing arcs of each mode and
+# corner. Release 3.1 is compared with release 3.0 (a plain build), and 3.0 with 2.0.
+ifeq ($(SPARES),)
+REFERENCE_HANDOFF := $(RELEASE_2_0_DIR)/build/pnr/handoff
+REFERENCE_VIEWS = $(MAKE) release-2.0 && $(RELEASE_2_0_MAKE) handoff
+else
+REFERENCE_HANDOFF := $(RELEASE_PNR)/handoff
+REFERENCE_VIEWS = $(MAKE) SPARES= handoff
+endif
 
 .PHONY: compare-views
-compare-views: handoff release-2.0
-	$(RELEASE_2_0_MAKE) handoff
+compare-views: handoff
+	$(REFERENCE_VIEWS)
 	status=0; \
-	$(PYTHON) scripts/compare_views.py lef $(RELEASED_HANDOFF_2_0)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/compare_views.py lef $(REFERENCE_HANDOFF)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
 	for view in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))); do \
 	  echo "$$view:"; \
-	  $(PYTHON) scripts/compare_views.py lib $(RELEASED_HANDOFF_2_0)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
+	  $(PYTHON) scripts/compare_views.py lib $(REFERENCE_HANDOFF)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
 	done; \
 	exit $$status
+
+# Release 3.0's sign-off and the project's checks on its layout. Its frozen check starts from
+# release 2.0's final layout.
+.PHONY: release-3.0-signoff
+release-3.0-signoff: release-2.0
+	$(MAKE) SPARES= signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The sign-offs and the project's checks of each earlier release, as its tree runs them: 2.0,
 # then 1.0 and 1.1

@@ -124,7 +124,44 @@ while {[total_of $violations] > 0 && $round < 3} {
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 $test_inputs
   }
+  # Cells that were there before the round keep their places, so only new and resized cells are
+  # legalized, into sites that fillers held near them. The fill stage fills what is left.
+  set locked {}
+  set windows {}
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      set box [$inst getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_fill_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {[set index [lsearch -exact $locked $inst]] >= 0} {
+          set locked [lreplace $locked $index $index]
+        }
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # CHANGES
