@@ -350,6 +350,7 @@ ci-placed: check-floorplan signoff-early
 
 ci-spares:
 	$(MAKE) SPARES=1 ci-spares-checks
+	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
 
 # The checks run in a new make once the final DEF exists, because scan-shift looks for that DEF
 # when make reads this file

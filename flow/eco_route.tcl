@@ -1,8 +1,9 @@
 # ECO ROUTING
-# The router reroutes the changed nets, and with them nets around any congestion, so a net that
-# was clean can come back with an antenna violation or a loose patch. Each round puts a diode on
-# a free site beside every violating pin (a spare diode in a metal-only change), and routes the
-# nets of the violations again.
+# The global router takes the changed nets as if capacity had no limit. Within its limits it also
+# rerouted nets around any congestion, and a 768 um net into an SRAM input came back 1,966 um long,
+# over the pin's slew limit. A net can still come back from the detailed router with an antenna
+# violation or a loose patch. Each round puts a diode on a free site beside every violating pin
+# (a spare diode in a metal-only change), and routes the nets of the violations again.
 proc count_markers {file_name} {
   if {![file exists $file_name]} {
     error "no report $file_name"
@@ -95,7 +96,7 @@ proc route_changes {nets reports prefix} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -infinite_cap
   detailed_route_changes $reports
   set diodes 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -129,7 +130,7 @@ proc route_changes {nets reports prefix} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental -infinite_cap
     detailed_route_changes $reports
   }
   error "$prefix routing is not clean after three rounds"
