@@ -545,6 +545,15 @@ spare-spacing: $(PNR_DIR)/final.def
 spare-map: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_map.py --def $< --setup $(TECH_SETUP) --out doc/spare_map.tsv
 
+# The final layout with every added cell highlighted, small for the README
+runs/spares_3_1.png: $(PNR_DIR)/final.def $(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv \
+  flow/spare_picture.tcl scripts/shrink_png.py
+	@mkdir -p $(WORK)/picture
+	DEF=$< ADDED='$(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv' IMAGE=$(abspath $(WORK)/picture/spares.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/spare_picture.tcl > $(WORK)/picture/picture.log 2>&1 \
+	  || { tail -n 20 $(WORK)/picture/picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_png.py $(WORK)/picture/spares.png $@ --factor 3
+
 # =============================================================================
 # METAL-ONLY ECO TRIAL
 # =============================================================================

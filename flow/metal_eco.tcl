@@ -106,6 +106,7 @@ proc take_spare {master_name x y} {
 
 # Takes a spare's inputs off its ties; the tie nets are routed again
 set touched [dict create]
+set watched [dict create]
 proc free_inputs {inst} {
   global touched
   foreach iterm [$inst getITerms] {
@@ -152,6 +153,7 @@ proc metal_buffer_pair {net_name driver load near_master far_master} {
   set driver_inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
   set load_inst [$block findInst [string range $load 0 [expr {[string last / $load] - 1}]]]
   set load_iterm [$load_inst findITerm [lindex [split $load /] end]]
+  dict set ::watched $load [get_property [get_pins $load] slack_max]
   set first [take_spare $near_master {*}[$driver_inst getLocation]]
   set second [take_spare $far_master {*}[$load_inst getLocation]]
   foreach spare [list $first $second] {
@@ -212,3 +214,7 @@ write_def $::env(PNR_DIR)/final.def
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners "extracted after the change"
+dict for {pin before} $watched {
+  puts [format "METAL setup slack at %s %.3f ns before, %.3f ns after" $pin $before \
+    [get_property [get_pins $pin] slack_max]]
+}
