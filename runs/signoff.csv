@@ -63,3 +63,19 @@ whakatane_ldl_3_0,step_cycle_margin,10415
 whakatane_ldl_3_0,synth_cells,145474
 whakatane_ldl_3_0,timed_endpoints,132707
 whakatane_ldl_3_0,wire_length_um,1.49769e+07
+whakatane_ldl_3_1,bench_lanes,4
+whakatane_ldl_3_1,bench_step_cycles,9185
+whakatane_ldl_3_1,cell_area_um2,3.4158e+06
+whakatane_ldl_3_1,core_area_um2,8.218e+06
+whakatane_ldl_3_1,die_area_um2,8.34534e+06
+whakatane_ldl_3_1,excepted_endpoints,716
+whakatane_ldl_3_1,exceptions,14
+whakatane_ldl_3_1,hold_slack_ns,0.117439
+whakatane_ldl_3_1,max_delays_ns,47.14
+whakatane_ldl_3_1,period_ns,7.14
+whakatane_ldl_3_1,power_mw,75.5447
+whakatane_ldl_3_1,setup_slack_ns,0.338567
+whakatane_ldl_3_1,step_cycle_margin,10415
+whakatane_ldl_3_1,synth_cells,145474
+whakatane_ldl_3_1,timed_endpoints,132707
+whakatane_ldl_3_1,wire_length_um,1.50213e+07
