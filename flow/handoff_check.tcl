@@ -92,8 +92,8 @@ switch -- [file extension $view] {
 
   .spef {
     # PARASITICS
-    # Only nets without a load may lack parasitics. These are the unused SRAM outputs, which
-    # the extraction skips.
+    # Only drivers without a load may lack parasitics: the unused SRAM outputs, which the
+    # extraction skips, and the open outputs of spare cells, which are on no net.
     foreach liberty_file $liberty($::env(CORNER)) {
       read_liberty $liberty_file
     }
@@ -113,7 +113,7 @@ switch -- [file extension $view] {
         dict set found $section $count
       } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)$} $line -> name]} {
         set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {$net ne "" && [llength [sta::net_load_pins $net]] > 0} {
+        if {$net ni {"" NULL} && [llength [sta::net_load_pins $net]] > 0} {
           reject "net [get_full_name $net] has loads but no parasitics"
         }
         incr unloaded

@@ -174,7 +174,8 @@ SIGNOFF_TCL = DESIGN_TCL + """
 # SIGN-OFF PARASITICS
 read_spef {spef}
 
-# A driver may go without parasitics only where nothing loads it (unused macro outputs)
+# A driver may go without parasitics only where nothing loads it (unused macro outputs, and spare
+# cells' open outputs, which are on no net)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -199,7 +200,7 @@ foreach line [split $annotation "\\n"] {{
   }}
   set net [get_nets -quiet -of_objects $driver]
   set loads {{}}
-  if {{[llength $net] == 1}} {{
+  if {{[llength $net] == 1 && $net ne "NULL"}} {{
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \\
       [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }}

@@ -7,13 +7,29 @@ from collections import Counter
 from check_floorplan import InputError, clock_port, find_spares, read_def, read_lef, setup_lefs
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-COLUMNS = ["instance", "master", "x_um", "y_um", "orientation", "clock"]
+COLUMNS = ["instance", "master", "x_um", "y_um", "orientation", "clock", "gate"]
 
 
 def shown_path(path):
     path = os.path.abspath(path)
     inside = os.path.commonpath([path, ROOT]) == ROOT
     return os.path.relpath(path, ROOT) if inside else os.path.basename(path)
+
+
+def nearest_gate(design, masters, net):
+    """The first clock gate above a clock net, or '-' on a free-running branch."""
+    for _ in range(64):
+        driver = None
+        for component, pin in design["nets"].get(net, []):
+            if component != "PIN" and masters[design["components"][component][0]]["pins"].get(pin) == "OUTPUT":
+                driver = component
+        if driver is None:
+            return "-"
+        pins = masters[design["components"][driver][0]]["pins"]
+        if "GATE" in pins and "CLK" in pins:
+            return driver
+        net = design["net_of"].get((driver, "CLK" if "CLK" in pins else "A"))
+    return "-"
 
 
 def main():
@@ -36,12 +52,13 @@ def main():
         master, x, y, orient = design["components"][name]
         if x is None:
             raise InputError(f"spare {name} is not placed")
-        clock = "-"
+        clock = gate = "-"
         if "CLK" in masters[master]["pins"]:
+            gate = nearest_gate(design, masters, design["net_of"].get((name, "CLK")))
             clock = clock_port(design, masters, design["net_of"].get((name, "CLK")), cache)
             if not clock:
                 unclocked.append(name)
-        rows.append([name, master, f"{x / units:.3f}", f"{y / units:.3f}", orient, clock])
+        rows.append([name, master, f"{x / units:.3f}", f"{y / units:.3f}", orient, clock, gate])
     if unclocked:
         print(f"spare map: FAIL {len(unclocked)} spare flops reach no clock port {unclocked[:3]}")
         return 1
