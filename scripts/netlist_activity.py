@@ -258,6 +258,10 @@ def write_saif(out, top, top_ports, instances, nets, duration, timescale):
                 pins += 1
         target.write(")\n")
         for name, (_, connections) in instances.items():
+            # A cell with no signal pin on a net (a spare diode) has no entry, since the reader
+            # takes an empty net list as a syntax error
+            if not connections:
+                continue
             target.write(f"(INSTANCE {saif_name(name)}\n(NET\n")
             for pin, net in connections:
                 target.write(f"({saif_name(pin)}{values(net)})\n")
