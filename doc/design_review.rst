@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across boundaries and corners, the 
 power plans, and the design's own hazards. Each finding below gives its failing case, its
 severity, the fix in the design or the reason for none, and the test or run that covers it.
 S1 to S15 are serious and M1 to M14 minor. R1 to R3 are further cases found by reading the
-plan, and T1 is a case found by a test after the RTL freeze. A test=NAME entry is a run of
+plan, and T1 is a case found by a test after the RTL freeze. The release 3.1 plan was reviewed
+the same way, and its findings are in a table of their own at the end, with IDs of their own. A test=NAME entry is a run of
 the testbench, and every run passes at LANES = 4, 8 and 9. A sign-off entry names the run
 record in runs/. A cover entry marked not run has not been run yet. A later change of the
 architecture is checked the same way and added here.
@@ -201,3 +202,43 @@ architecture is checked the same way and added here.
 |      | in one cycle, W(5,4) was lost and    |          | column (commit d238b66, after the RTL  |                              |
 |      | the factorization hung.              |          | freeze).                               |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
+
+Release 3.1 (spare cells)
+-------------------------
+
+The plan of release 3.1, its locked limits and the ECO and check scripts it touches were read
+against the sign-off command's notes.
+
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                   |
++======+======================================+==========+========================================+==============================+
+| T1   | The plan asked for +0.10 ns at       | serious  | At least +0.212 ns at sign-off, fixed  | sign-off record              |
+|      | sign-off. Routed slack may fall at   |          | at the cause (buffers beside six weak  | ``whakatane_ldl_3_1`` and    |
+|      | most 0.60 ns below placement's       |          | drivers on two lane-3 gate enables),   | ``make correlation`` on 3.1  |
+|      | +0.812 ns, so the floor is +0.212    |          | judged by ``--only timing`` after the  | (run record *Release 3.1*);  |
+|      | ns. Release 3.0 held it on the       |          | spares and their clocks. The stage-    | 3.0's records say the target |
+|      | router's extraction (+0.296 ns) but  |          | margin record takes the routed figure  | held on the router's         |
+|      | not on sign-off's (+0.026 ns).       |          | from sign-off's parasitics.            | extraction only              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| T2   | A spare flop with a tied clock is an | serious  | Each module's flops hang on a leaf     | ``--only structure,          |
+|      | unclocked register to the timer. The |          | buffer of their own on the nearest     | constrained,crossings,       |
+|      | nearest leaf is full at eight loads, |          | parent net with room. The frozen check | frozen`` on four modules,    |
+|      | and a far one broke the clock slew   |          | counts the tree change.                | then the whole sign-off      |
+|      | in release 1.1.                      |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| T3   | A fix's wires run up to the spare    | serious  | Two unconnected diodes in every        | metal-only trial             |
+|      | spacing, and the flow's only antenna |          | module, which the metal-only stage     | (``make metal-eco-trial``):  |
+|      | repair inserts diodes, which a       |          | connects.                              | a 1.5 mm buffer pair passes  |
+|      | metal-only change cannot do.         |          |                                        | the antenna check            |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| T4   | A used spare flop keeps its name, so | serious  | The scan check and the shift           | both seen failing on a spare |
+|      | a check by name would pass it        |          | simulation know a spare by its         | flop with its output         |
+|      | unstitched.                          |          | connections, and every other scan flop | connected and off the chains |
+|      |                                      |          | must be on a chain.                    |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| T5   | The floorplan check reads the placed | serious  | 3.1's utilization is 3.0's placed      | ``make SPARES=1              |
+|      | DEF, and the spares come after       |          | cells plus the ECO's list of added     | check-floorplan``: 62.94%    |
+|      | routing, so it never sees them.      |          | cells over the same core; the spares   |                              |
+|      |                                      |          | are sized to the window.               |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+

@@ -457,3 +457,26 @@ abstract's pins unchanged and the same set of timing arcs in every view. The chi
   landings.
 * Netlist, SPEF and LEF. The netlist is a new synthesis (145,474 cells, 185,171 placed), the
   SPEF comes from the new routing, and the LEF's pins keep their shapes.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers and a setup-margin fix, both
+made on 3.0's routed database. Nothing changes at the pins: sign-off's frozen check keeps 3.0's
+ports, pins, pin order, outline and placement, and ``make SPARES=1 compare-views`` compares the
+abstract's pins and the timing arcs with release 3.0's. The chip takes anew:
+
+* Timing views. Written from the new routing at 7.14 ns. The block's own setup slack is +0.339
+  ns and its hold slack +0.117 ns at fast. The clock arrivals at the port registers stay within
+  0.21 ns of their mean at slow (0.33 ns in shift mode), and the views differ from 3.0's as
+  ``compare-views`` reports.
+* Supply current. On the workload at 140 MHz the block draws 75.54 mW at the typical corner
+  (about 63 mA at 1.2 V), 0.93 mW more than release 3.0, most of it in the spare flops' clock
+  leaves. Leakage is 0.049 mW. Idle power by the project's bench is in the run record.
+* IR drop. 0.071% on VDD and 0.068% on VSS with the same assumed chip grid and landings.
+* Netlist, SPEF and LEF. The netlist holds the 2,693 spare cells and 6 margin buffers; spare
+  outputs are on no net, so their pins do not appear in the SPEF. The LEF is unchanged.
+* Spare map. ``doc/spare_map.tsv`` lists every spare cell by instance, cell, place and, for the
+  flops, clock and clock gate. A metal-only fix takes its cells from there (layout flow, Spare
+  cells and metal-only fixes). The map is regenerated from the final DEF by ``make SPARES=1
+  spare-map`` and must be rebuilt after each fix, since a used spare leaves it.

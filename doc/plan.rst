@@ -675,3 +675,120 @@ repairs at the shorter period and the larger reset buffers.
 Routed verdicts come from the route stage's own extraction with the 0.10 ns margin, which
 carries the measured gap to sign-off, and each candidate layout is then timed by
 ``signoff run --only timing`` before the whole sign-off.
+
+Spare cells (release 3.1)
+-------------------------
+
+Release 3.0 has no spare cells, so any fix to it would need new base layers, and it signs off
+at +0.026 ns of setup on one path, so any fix that reroutes wires near that path reopens
+closure. Release 3.1 is release 3.0 with both put right by an ECO on 3.0's routed database: the
+RTL (747be51), bench, pins, pin order, outline, keep-out, clocks and limits stay, every 3.0 cell
+keeps its place, size and connections, and the new cells take sites that fillers held. A new
+layout with the spares placed before the tree would reopen 3.0's closure for cells that do
+nothing, so it is not taken.
+
+A fix of release 1.1's size added 42 cells: 7 registers, 22 gates, 5 clock leaf buffers and 8
+repair buffers, with wires of 900 to 1,200 um. A metal-only fix cannot add a cell, so it needs
+spares of every kind that such a fix uses, diodes for its long wires and strong buffers for its
+loads, within a distance that its timing can afford.
+
+The module is the same everywhere:
+
+==========================  =====  =============================================
+Cell                        Count  Use
+==========================  =====  =============================================
+``sg13g2_sdfrbpq_1``        3      registers (scan flop with reset, as the
+                                   design's)
+``sg13g2_nand2_1``          2      logic
+``sg13g2_nor2_1``           2      logic
+``sg13g2_a21oi_1``          1      logic
+``sg13g2_o21ai_1``          1      logic
+``sg13g2_xor2_1``           1      logic
+``sg13g2_mux2_1``           1      logic
+``sg13g2_inv_1``            2      logic, polarity
+``sg13g2_inv_4``            1      drive
+``sg13g2_buf_2``            1      drive
+``sg13g2_buf_8``            1      drive of a long wire
+``sg13g2_antennanp``        2      antenna repair, unconnected
+``sg13g2_tiehi``            1      a constant for a fix, output open
+``sg13g2_tielo``            5      ties of the 36 inputs, 8 at most each
+``sg13g2_buf_4``            1      the module's own clock leaf
+==========================  =====  =============================================
+
+Every input is tied low and every output is left open. The flops' reset is tied asserted, so
+they never switch. The module takes about 400 um2.
+
+Distance. A spare gate that drives a wire of length L adds delay at the slow corner, with the
+extraction's 12% of extra capacitance, of about
+
+====================  ======  ======  ======
+Driver                100 um  300 um  500 um
+====================  ======  ======  ======
+``sg13g2_inv_1``      0.10    0.26    0.43 ns
+``sg13g2_buf_2``      0.05    0.13    0.22 ns
+``sg13g2_buf_8``      0.01    0.04    0.06 ns
+====================  ======  ======  ======
+
+so we hold every logic cell within 300 um (Manhattan, between cell centres) of a spare of each
+type. A one-stage gate there costs at most a quarter of a nanosecond, which a path with the
+placement margin can carry, and a longer net takes a spare ``buf_8``. The modules sit on a grid
+of 15 columns and 10 rows over the core (234.5 x 233.6 um), one module at each point whose
+60 um neighbourhood has room in free sites. Points on the macros, their halos and the keep-out
+have none, so 107 of the 150 points carry a module, over both bands, the channel and the rows
+between the macros. A measured 95th percentile near 200 um and a largest distance near 290 um
+fit the bound.
+
+Room for two fixes of release 1.1's size near any logic cell means 14 registers and about 60
+gates, inverters and buffers. With three flops a module, every logic cell has at least that
+many within 750 um, the span of release 1.1's flag wires. That is 107 modules of 25 cells and
+18 clock feed buffers, 2,693 cells or 1.5% of the placed design, and 0.043 mm2, within the point
+of utilization that the floorplan window leaves (62.4% to 63.5%).
+
+Clocks. A spare flop is clocked now, since a tied clock is an unclocked register to the
+timer's checks, and a later fix that joins it to a full leaf (eight loads, within the 150 ps
+clock slew) could not add the buffer it needs. Each module's flops hang on a leaf buffer of
+their own, placed in the module on the nearest parent net of leaf buffers that has room and is
+driven by a ``buf_8`` or ``buf_16``, as release 1.1's fix took a copy of its neighbour's leaf.
+The flops then have the latency and the clock gate of the registers around them, on
+``fabric_clk`` near the stream units and on ``core_clk`` elsewhere, and the spare map records
+each flop's clock and gate. A module more than 100 um from its parent net takes a feed buffer
+beside the net's nearest load, so the parent only gains a short stub. No module joins a net that
+only the capturing side of a hold path within 0.15 ns, or only the launching side of a setup
+path within 0.45 ns, runs through (router's extraction), since the new load delays the
+registers below it by a few picoseconds.
+
+Setup margin. The worst path of 3.0 is lane 3's read-gate enable: the gate is clocked 1.25 ns
+before the pivot slot register that launches it (the register sits behind the lane gate, a
+level-2 gate and two more tree levels), and the enable runs about 1.9 mm of wire through three
+weak drivers (the register's Q with 355 fF, a two-input AND with 205 fF and a two-input NAND with
+227 fF). A buffer beside each driver takes its far loads, so the drivers see short wires and
+the critical loads stay on them. The flags gate's enable in the same lane, the next path once
+the read gate was mended (+0.310 ns), gets the same treatment at three more drivers. The aim is
+at least +0.212 ns at sign-off (3.0's placement slack less its 0.60 ns margin), with room above
+it for the spares' clock loads and the router's gap. No cell of 3.0 moves or changes size, no
+exception is added and no period, uncertainty or derate changes.
+
+The router's extraction read 3.0's worst path 0.27 ns above sign-off, against 0.07 to 0.09 ns
+before. Most of it is the cell library: the flow's set-up reads the kit's Liberty (revision
+0.1.4) and sign-off the platform's copy (0.1.3), and sign-off's parasitics timed with the copy
+give sign-off's figure to the picosecond. A later layout should read the copy that sign-off
+reads. The stage-margin record now takes the routed figure from sign-off's parasitics, timed
+with that copy.
+
+Checks. The frozen check compares 3.1 with 3.0's final layout and keeps ports, pins, pin order,
+outline, placement, logic and the clock tree, with the spares and the margin buffers named in
+its exceptions. Sign-off's structure, constrained and crossings checks ran on four modules first
+(``--only`` on the ECO database). The project's scan check and scan shift simulation know a
+spare flop by its connections (data, scan data and scan enable on ties, output open), so a used
+spare left off the chains still fails them. The floorplan check takes 3.0's placed cells plus
+the ECO's list of added cells. A metal-only ECO stage, with a sign-off configuration that keeps
+the base layers, is tried once outside CI on a function-preserving buffer pair with a long wire.
+
+
+Outcome. Release 3.1 signed off with ``--release`` (31 checks, record 18 of 18). The 107 modules
+(2,693 cells) put every spare type within 288 um of every logic cell and 18 flops and 78 gates
+within 750 um, at 62.94% utilization. Setup reads +0.339 ns at sign-off (the floor is +0.212 ns),
+now on lane 3's FMA tag into the factor sequencer, and hold +0.117 ns at fast. Every stage holds
+its margin on sign-off's parasitics (routed 0.473 ns below placement). No 3.0 cell moved, was
+removed or changed size. The metal-only stage made its trial change from spares alone (run
+record *Release 3.1*).

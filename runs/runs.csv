@@ -32,3 +32,8 @@ layout_3_0_floor_signoff,5c5a1a2 (layout_3_0_floor),sign-off --only timing,4,145
 layout_3_0_taps,5c5a1a2 with tap buffers for the lead,GDS and sign-off timing,4,145488,,0.610,0.000,0.135,,0,"lead buffers fed through a tap beside the feed's driver: tree +0.585 (factor bank 7 read) below its 0.60 margin, global route -0.185 repaired to +0.501; sign-off --only timing: setup +0.415, hold +0.135, clocks pass"
 layout_3_0_taps_full,5c5a1a2 with taps moved up whenever short,GDS and sign-off timing,4,145488,,0.296,0.000,0.112,,0,"taps moved up the tree whenever the lead falls short (12 moved, leads 1.331 to 1.826 ns): placement +0.812, tree +0.717, global route -0.258 repaired to +0.219, routed +0.296 by the router's extraction; every stage holds its margin; final DEF 2facae22..."
 release_3_0,0e5ef89 (layout),sign-off,4,145474,,0.026,0.000,0.115,,0,"whole sign-off --record -j 6 alone: SIGNOFF PASS 30; --release -j 6: SIGNOFF PASS 31, record 18 of 18; 74.61 mW at 140 MHz, idle 6.03 mW, IR 0.070%, mutants 26 of 30 and 15 of 20; own checks all pass (runs/release_3_0.rst)"
+taps_rebuilt,0e5ef89 with the tap move at 0.05 ns short,GDS and sign-off timing,4,145488,,0.610,0.000,0.135,,0,"layout taps rebuilt from the tree stage to explain taps_full: 8 tap moves, sign-off --only timing setup +0.415 hold +0.135 as recorded; final DEF a41a2ef4... (runs/layout_3_0.rst)"
+spares_four_modules,f0d3c1c (SPARE_MODULES=4),sign-off structure constrained crossings frozen,4,145474,,,,,,0,"four spare modules on release 3.0: structure 6/6, crossings 7/7, constrained 19/19 pass; frozen 7/8, the only miss two except names that matched no change (FILLER_* and margin_buf_*, since removed); 82 cells added"
+spares_try3,f0d3c1c before the flags-gate splits,sign-off timing,4,145474,,0.310,0.000,0.120,,0,"107 modules of 23 cells and the read-gate splits: setup +0.310 on lane 3's flags gate (rbus_q, NOR and NAND at 1.6 and 2.0 ns of slew), hold +0.120; router's extraction +0.650"
+spares_5,f0d3c1c,sign-off timing,4,145474,,0.339,0.000,0.119,,0,"3 flops a module and the flags-gate splits: setup +0.339 hold +0.119 but electrical fails: A_DIN[33] of u_const_bank_0 at 0.483 ns against 0.38 (fast), its net rerouted by the incremental global route from 768 to 1,966 um"
+release_3_1_layout,3318fd5,sign-off timing,4,145474,,0.339,0.000,0.117,,0,"global route of ECO nets without capacity limit: electrical and slack pass, setup +0.339 (out_tag[7] to factor_seq pv[8]; level-2 gate enables +0.465), hold +0.117 at fast; router's extraction +0.477; final DEF 4570ea09..., equal from a clean clone"

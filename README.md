@@ -11,20 +11,29 @@ lanes and 14 SRAMs.
 ![Placed layout](doc/layout.png)
 
 The picture is release 3.0's placed design before the clock tree (layout of commit 0e5ef89):
-SRAMs in blue, the northeast keep-out in dark blue, every pin on the south edge.
+SRAMs in blue, the northeast keep-out in dark blue, every pin on the south edge. Release 3.1
+keeps that placement and adds 107 spare modules and six buffers in sites that fillers held
+(green below, final layout of commit 3318fd5, `make SPARES=1 runs/spares_3_1.png`).
+
+![Release 3.1 with its added cells](runs/spares_3_1.png)
 
 ## Releases
 
 | Release | Built from | Layout | Verdict | Main figures |
-|---|---|---|---|---|
-| 3.0 | mainline, RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
+|---|---|---|---|---|---|---|---|
+| 3.1 | mainline (`make SPARES=1 gds`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
+| 3.0 | plain build (`make gds`, `make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
 | 2.0 | eec0d44 (`make release-2.0`), RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
 | 1.0 | 3e1a4bf, clean clone | signed layout, final DEF 39282d08... | SIGNOFF OPEN, 28 pass, open: mutants (25 of 30, bar 26); `--release`: FAIL on mutants | setup +0.693 ns, hold +0.366/+0.120 ns, 119.0 mW, IR 0.068% |
 | 1.1 | bdf4abe, working build (layout equal to a clean clone's) | final DEF 5c0335ee..., ECO on 1.0's routed database: 42 cells added, 0 moved, removed or resized, 199 nets rerouted | **SIGNOFF PASS**, 30 checks pass; `--release`: SIGNOFF PASS, 31 pass | setup +0.693 ns, hold +0.366/+0.120 ns, 119.1 mW, IR 0.068%, mutants 26 of 30 |
 
 ### Sources of each release
 
-The mainline holds the function of release 1.1 and is release 2.0. Releases 1.0 and 1.1 are
+The mainline is release 3.1: a plain build (`make gds`, into `build/pnr`) is release 3.0 and
+writes its signed final DEF byte for byte (`make release-3.0` checks it; a clean clone of
+3318fd5 did too), and `make SPARES=1 gds` adds release 3.1's ECO stages on that database in
+`build/spare`. Release 2.0 is rebuilt from the tree of commit eec0d44 (`make release-2.0`). The
+mainline holds the function of release 1.1. Releases 1.0 and 1.1 are
 rebuilt from the whole tree of commit 90cf855, the last before the mainline took that function:
 `make release-1.0` writes that tree into `build/released` and runs its `make gds` there, and
 `make release-1.1` runs its `make eco-gds`, each into its own build folder (`build/pnr` and
@@ -34,6 +43,42 @@ commit, as a clone without its whole history does. At commit 280ae73 both target
 signed final DEFs byte for byte (run `released_rebuild`). `make release-signoff` runs both releases'
 sign-off and own checks in that tree. Their configurations (`signoff/whakatane_ldl.toml` and
 `signoff/whakatane_ldl_1_1.toml`) are in that tree, and their rows stay in `runs/signoff.csv`.
+
+### Release 3.1
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that a later fix can be
+made on the metal and via masks alone, and with its setup margin restored, both by an ECO on
+3.0's routed database (`signoff/whakatane_ldl_3_1.toml`; plan, Spare cells; record
+`runs/release_3_1.rst`). The RTL (747be51), bench, pins, pin order, outline, keep-out, clocks
+and limits are 3.0's.
+
+- Spares: 107 modules of 25 cells on a 15 x 10 grid over every standard-cell region (3 scan
+  flops with reset, NAND, NOR, AOI, OAI, XOR, mux, inverters and buffers of two strengths, two
+  unconnected diodes, ties, and a leaf clock buffer for the flops) and 18 clock feed buffers:
+  2,693 cells in sites that fillers held. Every logic cell has every spare type within 288 um
+  (plan: 300 um) and at least 18 spare flops and 78 spare gates within 750 um. Utilization
+  62.94% (window 60.5 to 63.5%). The map is `doc/spare_map.tsv`.
+- Setup margin: buffers beside six weak drivers on lane 3's read-gate and flags-gate enables.
+  Sign-off reads setup +0.339 ns at 7.14 ns (3.0: +0.026 ns; floor +0.212 ns), hold +0.117 ns
+  at fast (3.0: +0.115 ns).
+- Sign-off: the whole run with `--record -j 6` and the machine to itself, in a clean clone of
+  3318fd5 (final DEF 4570ea09..., equal to the working build's), gave SIGNOFF PASS with 30
+  checks. `signoff run --release -j 6` on the same build then gave SIGNOFF PASS with 31 checks and the record 18 of 18 (69 minutes). The frozen check kept ports, pins, pin order, outline, placement,
+  logic and clock tree of release 3.0 (8 of 8), with 2,378 cells added, 0 removed, resized or
+  moved and 1,869 nets rerouted. The workload draws 75.54 mW at 140 MHz (3.0: 74.61 mW), leakage
+  0.049 mW at the typical corner.
+- Own checks on the same build: floorplan and scan 27 of 27 at 62.94% with 321 spare flops known by their connections, layout check with router DRC 0, four-state (348 samples), scan shift of all 16 chains, hand-off views, spare spacing 14 of 14 (in the clean clone); stage margins on both extractions (routed +0.477 ns router, +0.339 ns sign-off, 0.473 ns below placement against 0.60), correlation 1.85%, view comparison with release 3.0 (same pins, same arcs, largest change the minimum period, 0.21 ns shorter) and idle power 6.14 mW (bar 12) on the working build of the same DEF, after fixes to three own checks for the spares' open pins.
+- Metal-only ECO: `make metal-eco-trial` joined a spare buffer pair to a 1.5 mm net on 3.1's
+  routed database with no cell added or moved. @METAL_LINE@
+
+Open for release 3.1: `make signoff` has not run as a whole. Its parts that ran at 3.1:
+release 3.1's `make SPARES=1 signoff-layout SIGNOFF_FLAGS=--record` in a clean clone (build 15
+min, sign-off and own checks 77 min, peak 45.4 GiB of the machine's 47 in use; the own checks
+then stopped on the spares' open pins in the stage-margin record, the hand-off read-back and,
+after those, idle power, each fixed and passed on the working build of the same DEF), and its
+`--release` sign-off. Release 3.0's, 2.0's, 1.0's and 1.1's sign-offs were not run again in this
+release. Release 1.0's mutation `tool:` row was not tried again. Release 3.0 keeps its stage-margin
+miss on sign-off's parasitics (`stage_margins_3_0` in `signoff/pending`).
 
 ### Release 3.0
 
@@ -56,9 +101,9 @@ start (shown once with `--only frozen`: 4 of 4 pass). CI builds the mainline (re
 releases 1.0, 1.1 and 2.0 are rebuilt by their own targets and by `make signoff`.
 
 Open for release 3.0: the setup margin of +0.026 ns rests on one path where the router's
-extraction read 0.27 ns more than sign-off, beyond the route stage's 0.10 ns margin; no ECO was
-run on it. `make signoff` was not run as a whole. Release 1.0's mutation `tool:` row was not
-tried again. CI in a clean clone of 00255b8 (the last code change) passed in 2,050 s (34.2 min), above the 30-minute aim.
+extraction read 0.27 ns more than sign-off (mostly the cell library's revision, see Known
+weaknesses); release 3.1 mends it by an ECO on the same database. CI in a clean clone of
+00255b8 passed in 2,050 s (34.2 min), above the 30-minute aim; release 3.1's CI is below.
 
 ### Release 2.0
 
@@ -143,27 +188,30 @@ area, is `runs/eco_1_1.rst`.
 Release 1.0 figures come from its release build of 3e1a4bf (`runs/signoff_closure.rst`),
 release 1.1 figures from its sign-off on the build of bdf4abe (`runs/release_1_1.rst`), and
 release 2.0 figures from its recorded sign-off and the project's checks on the layout of d117515
-(`runs/release_2_0.rst`), unless the run column says otherwise.
+(`runs/release_2_0.rst`), release 3.0 figures from its recorded sign-off on the layout of 0e5ef89
+(`runs/release_3_0.rst`) and release 3.1 figures from its recorded sign-off in a clean clone of
+3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), unless the run column
+says otherwise. Releases 3.0 and 3.1 run `core_clk` at 7.14 ns.
 
-| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Run |
-|---|---|---|---|---|---|
-| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
-| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | sign-off |
-| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | sign-off |
-| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | sign-off goal, `check_floorplan.py` |
-| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | sign-off frozen and goals |
-| Keep-out, pins south, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
-| No unknown control output after reset | own check | pass | pass | pass | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | `make correlation` |
-| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | sign-off, `make idle-power` |
+| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Run |
+|---|---|---|---|---|---|---|---|
+| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
+| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | sign-off |
+| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
+| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | sign-off goal, `check_floorplan.py` |
+| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | sign-off frozen and goals |
+| Keep-out, pins south, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
+| No unknown control output after reset | own check | pass | pass | pass | pass | pass | `four_state.sh` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | `make correlation` |
+| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | sign-off |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -171,31 +219,35 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
 
 ## Build, test and sign off
 
-- `make ci` is the test command, which `.ci/run` calls. It builds and checks the mainline
-  (release 2.0): the model tests, the unit benches of the FP32 units, FIFOs and SRAM wrappers
-  with their clock enables and idle flags, the sign-off checks `lock,design,bench,mutants,coverage`, the
-  bench at `LANES` 8 and 9, synthesis, placement, the floorplan and scan check, `signoff run
-  --early` on the placed DEF, the clock tree, routing, the ECO stage, fill and GDS, the layout
-  check, the equivalence of the routed netlist with the RTL, the hand-off views with their
-  read-back, the four-state check and the scan shift. Releases 1.0 and 1.1 are rebuilt by
-  their own targets and by `make signoff`, not in CI.
-- `make gds` builds the layout, stage by stage into `build/pnr`. From a clean clone it took
-  10 minutes: synthesis 1, floorplan to final 4, the GDS merge and fill 5. A stage is redone
-  when its inputs' content changes. `doc/flow.rst` describes the stages and what a next block
-  supplies.
-- `make release-1.0` and `make release-1.1` rebuild the two releases from their tree and check
-  their final DEFs byte for byte. In that tree, `make ECO=1 TARGET` runs any target on release
-  1.1 and `make eco-picture` draws the crops of its new cells.
-- `make signoff` builds every release and runs, one after the other, the whole sign-off of
-  release 2.0 (`signoff/whakatane_ldl_2_0.toml`) with the project's own checks on its layout
-  (floorplan and scan, layout, four-state, scan shift, correlation and stage margins) and the
-  hand-off views, and then `make release-signoff`, which does the same for releases 1.0 and 1.1
-  in their tree. `SIGNOFF_FLAGS` passes `--record` or `--release`, which the command takes only
-  in separate runs, and `SIGNOFF_JOBS` (6) the job count. Each whole sign-off takes about an
-  hour on six jobs and up to 42 GB, so it runs with the machine to itself. At the command's
-  default of one job a core it ran out of the machine's 47 GB. The own checks of release 2.0
-  include `make compare-views`, which compares its abstract's pins with release 1.0's and its
-  timing arcs with release 1.1's.
+- `make ci` is the test command, which `.ci/run` calls. It runs three jobs side by side: the
+  layout, the sign-off checks `lock,design,bench,mutants,coverage` (on four jobs), and the model
+  tests, the unit benches of the FP32 units, FIFOs and SRAM wrappers with their clock enables,
+  the four-state check and the bench at `LANES` 8 and 9. The layout job synthesizes, places
+  release 3.0 and runs the floorplan and scan check and `signoff run --early` on it, builds
+  release 3.0 to its final database (its DEF is checked against the signed hash), then release
+  3.1's ECO stages, fill and GDS, and on 3.1 the layout check, the equivalence of the routed
+  netlist with the RTL, the hand-off views with their read-back, the scan shift, the floorplan
+  and scan check with the spares and the spare spacing. @CI@
+- `make gds` builds release 3.0's layout, stage by stage into `build/pnr`, and `make SPARES=1
+  gds` release 3.1 in `build/spare` on top of it. From a clean clone both took 15 minutes on
+  this machine (synthesis, 3.0's stages, the two ECO stages, and the GDS merge and fill). A
+  stage is redone when its inputs' content changes. `doc/flow.rst` describes the stages, the
+  spare and metal-only stages, and what a next block supplies.
+- `make release-3.0`, `make release-2.0`, `make release-1.0` and `make release-1.1` rebuild the
+  earlier releases and check their final DEFs byte for byte.
+- `make metal-eco-trial` runs the metal-only ECO stage on release 3.1 with the trial change in
+  `eco/metal_trial.tcl`, in `build/metal`, and its sign-off checks (`frozen,timing,routing,
+  antenna`). It is outside CI and not released.
+- `make signoff` signs every release off, one after the other: release 3.1 (`make SPARES=1
+  signoff-layout`: the whole sign-off and the project's checks of floorplan and scan, layout,
+  four-state, scan shift, correlation and stage margins, hand-off views, view comparison with
+  release 3.0, idle power and spare spacing), then release 3.0 (`make release-3.0-signoff`),
+  2.0, 1.0 and 1.1 in their trees. `SIGNOFF_FLAGS` passes `--record` or `--release`, which the
+  command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job count. Each whole
+  sign-off takes about an hour on six jobs and up to 44 GB, so it runs with the machine to
+  itself. It has not run as a whole from one clean clone, since the five
+sign-offs take more than a session; the parts that ran at release 3.1 are listed under Release
+3.1.
 - `make ir-drop` runs OpenROAD's own static drop analysis with the workload's activity of the
   last sign-off run (`runs/ir_analysis.rst`).
 
@@ -220,7 +272,7 @@ TopMetal2 grid behind the IR figure, the keep-out and the port timing.
 ## Repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog, one module per file; top `whakatane_ldl` |
 | `tb/` | self-checking testbench (twelve runs) and its notes |
 | `model/` | bit-exact FP32 reference model, schedule compiler, reference problem, cycle and accuracy models, case generator |
@@ -302,4 +354,20 @@ The design is one flat level, so no flat-timing script across levels is needed.
   with an empty HOME and nothing else running, then passed in 1,731 s (28.9 min) and built the
   signed final DEF byte for byte.
 - Release 1.0's mutation row was not tried again at sign-off 1.6d; it stays as it was.
+- The flow's technology set-up reads the kit's cell library (revision 0.1.4) and sign-off the
+  platform's copy (0.1.3). On release 3.0's worst path that was most of the router's 0.27 ns gap
+  to sign-off. The stage-margin record times sign-off's parasitics with sign-off's copy; the
+  flow stages still repair against the kit's, and a next layout should read sign-off's.
+- Release 3.0's layout misses the stage-margin target on sign-off's parasitics (drop 0.786 ns
+  against 0.60), listed in `signoff/pending` as `stage_margins_3_0`; release 3.1 mends it on the
+  same placement.
+- The ECO stages' detailed routing still moves neighbours: on release 3.1 about 820 nets that no
+  stage changed differ in length from release 3.0, and a lane-3 path lost 0.13 ns on the
+  router's extraction that way. Sign-off's figures include it.
+- Most spare flops hang behind the clock gate of the registers around them (309 of 321; the map
+  names each gate). A fix that needs another clock moves the flop's CLK to a leaf with room.
+- The metal-only trial needed no diode, so connecting a spare diode for the antenna rule has not
+  been exercised on a real violation.
+- The GDS merge and fill rules in the Makefile follow file dates, not content, so a fresh
+  clone merges the GDS again (6 minutes) although the DEF is unchanged.
 - No locked limit was found to misstate the requirements.
