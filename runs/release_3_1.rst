@@ -194,7 +194,21 @@ which the power engine read as a syntax error.
 Metal-only trial
 ----------------
 
-@METAL@
+``make metal-eco-trial`` ran ``flow/metal_eco.tcl`` on release 3.1's ``6_final.odb`` in
+``build/metal`` with ``eco/metal_trial.tcl``: a spare ``buf_8`` near the driver of ``net14476``
+(an inverter at the west edge) and a spare ``buf_2`` near its load 1.2 mm east, with the long wire
+between them. The stage found the spares by their connections (321 flops, 214 diodes and the
+rest), took them off their ties, routed 5 nets (the net, its two new pieces and two tie nets) in
+one round with no router DRC or antenna violation, and added no cell. The load's setup slack went
+from 2.275 to 2.140 ns on the router's extraction.
+
+``signoff run signoff/whakatane_ldl_3_1_metal.toml --only frozen,timing,routing,antenna -j 4``
+passed 11 checks (SIGNOFF PARTIAL, as ``--only`` gives). Against release 3.1's final layout the
+frozen check kept ports, pins, pin order, outline, placement, base layers and logic with 0 cells
+added, removed, resized or moved and 5 nets rerouted; setup stayed +0.339 ns and hold +0.117 ns.
+The wire needed no diode, so the connection of a spare diode was not exercised. The trial is not
+released, and the procedure for a real fix is in the layout flow document, section Spare cells
+and metal-only fixes.
 
 Not run or open
 ---------------

@@ -37,3 +37,6 @@ spares_four_modules,f0d3c1c (SPARE_MODULES=4),sign-off structure constrained cro
 spares_try3,f0d3c1c before the flags-gate splits,sign-off timing,4,145474,,0.310,0.000,0.120,,0,"107 modules of 23 cells and the read-gate splits: setup +0.310 on lane 3's flags gate (rbus_q, NOR and NAND at 1.6 and 2.0 ns of slew), hold +0.120; router's extraction +0.650"
 spares_5,f0d3c1c,sign-off timing,4,145474,,0.339,0.000,0.119,,0,"3 flops a module and the flags-gate splits: setup +0.339 hold +0.119 but electrical fails: A_DIN[33] of u_const_bank_0 at 0.483 ns against 0.38 (fast), its net rerouted by the incremental global route from 768 to 1,966 um"
 release_3_1_layout,3318fd5,sign-off timing,4,145474,,0.339,0.000,0.117,,0,"global route of ECO nets without capacity limit: electrical and slack pass, setup +0.339 (out_tag[7] to factor_seq pv[8]; level-2 gate enables +0.465), hold +0.117 at fast; router's extraction +0.477; final DEF 4570ea09..., equal from a clean clone"
+release_3_1,3318fd5 (flow) a2d22a3 (configuration),sign-off,4,145474,,0.339,0.000,0.117,,0,"whole sign-off --record -j 6 alone in a clean clone: SIGNOFF PASS 30; --release -j 6: SIGNOFF PASS 31, record 18 of 18; 75.54 mW, idle 6.14 mW, IR 0.071%; frozen against 3.0: 2,378 added, 0 moved, removed or resized; stage margins held on both extractions (runs/release_3_1.rst)"
+metal_trial_3_1,b5dbfd9,sign-off frozen timing routing antenna,4,145474,,0.339,0.000,0.117,,0,"spare buffer pair on net14476 from spares alone: 5 nets rerouted, 0 cells added or moved, base layers kept; load slack 2.275 to 2.140 ns (router); not released"
+ci_3_1,18ec6eb,CI in a clean clone,4,145474,,,,,,0,"make ci with three jobs side by side: passed in 1,243 s (20.7 min), release 3.1 built and checked, release 3.0's DEF matched its hash"
