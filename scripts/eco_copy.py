@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COPIED = ["rtl", "model", "tb", "tests", "design.json"]
+COPIED = ["rtl", "model", "tb", "tests", "doc", "design.json"]
 
 
 def main():
@@ -47,6 +47,7 @@ def main():
     design = json.loads((out / "design.json").read_text())
     design["files"] = [prefix + name for name in design["files"]]
     design["model"] = prefix + design["model"]
+    design["spec"] = prefix + design["spec"]
     bench = design["bench"]
     bench["files"] = [prefix + name for name in bench["files"]]
     bench["data"] = [prefix + name for name in bench["data"]]
