@@ -8,17 +8,26 @@ DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 export CORE_PERIOD_NS := $(shell $(PYTHON) scripts/core_period.py $(DESIGN))
 
-# The mainline is release 3.1: release 3.0's layout, which a plain build makes in build/pnr, with
-# spare cells and a setup-margin fix added by an ECO on its routed database. SPARES=1 builds
-# release 3.1 in build/spare from release 3.0's final database (section RELEASE 3.1). Releases
-# 1.0, 1.1 and 2.0 are rebuilt from their own trees (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
+# The mainline's sources are those of release 3.1: release 3.0's layout, which a plain build
+# makes in build/pnr, with spare cells and a setup-margin fix added by an ECO on its routed
+# database. SPARES=1 builds release 3.1 in build/spare from release 3.0's final database (section
+# RELEASE 3.1). LEVEL=1 builds release 3.2 in build/level: the change patch of eco/ applied to a
+# copy of the sources, and a metal-only ECO on release 3.1's final database (section RELEASE 3.2).
+# Releases 1.0, 1.1 and 2.0 are rebuilt from their own trees (sections RELEASES 1.0 AND 1.1, and
+# RELEASE 2.0).
 SPARES ?=
-ifeq ($(SPARES),)
-WORK := build
-else
+LEVEL ?=
+ifneq ($(LEVEL),)
+WORK := build/level
+LEVEL_PATCH := eco/step_done_level.patch
+LEVEL_CHANGE := eco/step_done_level.tcl
+else ifneq ($(SPARES),)
 WORK := build/spare
+else
+WORK := build
 endif
 RELEASE_PNR := build/pnr
+SPARE_PNR := build/spare/pnr
 
 include tools/tools.mk
 
@@ -49,9 +58,15 @@ $(TECH_SETUP) $(TECH_DIR)/setup.mk &: $(TECH_DIR)/inputs.stamp
 
 include $(TECH_DIR)/setup.mk
 
-SYNTH_DIR ?= build/synth
 SYNTH_SDC := constraints/func.sdc
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RELEASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+ifeq ($(LEVEL),)
+SYNTH_DIR ?= build/synth
+RTL_FILES ?= $(RELEASE_RTL_FILES)
+else
+SYNTH_DIR ?= $(WORK)/synth
+RTL_FILES ?= $(addprefix $(WORK)/src/,$(RELEASE_RTL_FILES))
+endif
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(NETLIST)
@@ -97,7 +112,7 @@ eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
-ifeq ($(SPARES),)
+ifeq ($(SPARES)$(LEVEL),)
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tsv \
@@ -132,7 +147,7 @@ $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.stamp
 	$(call RUN_STAGE,route)
 
-else
+else ifeq ($(LEVEL),)
 # RELEASE 3.1
 # The spare stage takes release 3.0's final database, as a plain build makes it, and the margin
 # fix then saves this folder's routed stage, which the routed repair, fill and GDS take as they
@@ -162,8 +177,44 @@ $(PNR_DIR)/chains.txt: $(RELEASE_PNR)/chains.txt
 # Every cell that the ECO added, for the utilization of the floorplan check
 $(PNR_DIR)/eco_added.tsv: $(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv
 	{ cat $(PNR_DIR)/spares_added.tsv; tail -n +2 $(PNR_DIR)/margin_added.tsv; } > $@
+else
+# RELEASE 3.2
+# The patched sources are copied into $(WORK)/src, which synthesis then takes. The metal-only
+# stage joins spares of release 3.1's final database into the change, routes what it touched
+# and saves the final database, which the netlist, views, fill and GDS take as they take the
+# other releases'. The spares left over are judged against the spacing limit before routing.
+LEVEL_SOURCES := $(LEVEL_PATCH) scripts/eco_copy.py design.json \
+  $(shell find rtl model tb tests doc -type f -not -path '*/__pycache__/*' | sort)
+
+$(WORK)/src.stamp: FORCE
+	@mkdir -p $(WORK)
+	@$(PYTHON) flow/stamp.py $@ $(LEVEL_SOURCES)
+
+$(RTL_FILES) $(WORK)/src/design.json &: $(WORK)/src.stamp
+	$(PYTHON) scripts/eco_copy.py --patch $(LEVEL_PATCH) --out $(WORK)/src
+
+$(SPARE_PNR)/6_final.odb $(SPARE_PNR)/6_final.stamp $(SPARE_PNR)/chains.txt $(SPARE_PNR)/eco_added.tsv &: FORCE
+	$(MAKE) LEVEL= SPARES=1 final $(SPARE_PNR)/chains.txt $(SPARE_PNR)/eco_added.tsv
+
+$(PNR_DIR)/6_final.stamp: $(SPARE_PNR)/6_final.odb FORCE
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) flow/stamp.py $@ $(SPARE_PNR)/6_final.stamp flow/metal_eco.tcl flow/eco_route.tcl $(LEVEL_CHANGE) \
+	  scripts/spare_spacing.py scripts/check_floorplan.py $(BLOCK_SETTINGS) $(SDC) /opt/signoff/sdc.tcl
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/6_final.stamp
+	RELEASE_DIR=$(SPARE_PNR) ECO_CHANGE=$(LEVEL_CHANGE) \
+	  SPACING_CHECK='$(PYTHON) scripts/spare_spacing.py --setup $(TECH_SETUP) --limit-um $(SPARE_LIMIT_UM)' \
+	  $(call RUN_STAGE,metal_eco)
+
+$(PNR_DIR)/chains.txt: $(SPARE_PNR)/chains.txt
+	cp $< $@
+
+# No cell is added, so the cells added are release 3.1's
+$(PNR_DIR)/eco_added.tsv: $(SPARE_PNR)/eco_added.tsv
+	cp $< $@
 endif
 
+ifeq ($(LEVEL),)
 # The ECO stage times the routed database on extracted wires and repairs what is left. With
 # nothing to repair it saves the database unchanged.
 $(PNR_DIR)/5_eco.stamp: $(PNR_DIR)/5_route.odb FORCE
@@ -177,16 +228,24 @@ $(PNR_DIR)/6_final.stamp: $(PNR_DIR)/5_eco.odb FORCE
 
 $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/6_final.stamp
 	$(call RUN_STAGE,final)
+endif
 
-# The stream-out gives the layer set absolute LEF and map paths, since its own count from the DEF's folder
-$(PNR_DIR)/merged.gds: $(PNR_DIR)/final.def flow/gds.py
+# The GDS merge and the fill follow the content of their inputs, as the stages do. The stream-out
+# gives the layer set absolute LEF and map paths, since its own count from the DEF's folder.
+$(PNR_DIR)/gds.stamp: $(PNR_DIR)/final.def FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/final.def flow/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+$(PNR_DIR)/merged.gds: $(PNR_DIR)/gds.stamp
 	$(PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --out $@ --work $(PNR_DIR)/gds \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 	  > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 
 # Density fill goes into the merged GDS alone, as shapes in the top cell
-$(PNR_DIR)/final.gds: $(PNR_DIR)/merged.gds $(PNR_DIR)/final.def flow/fill.py
-	$(PYTHON) flow/fill.py --gds $< --def $(PNR_DIR)/final.def --out $@ --threads 4 \
+$(PNR_DIR)/fill.stamp: $(PNR_DIR)/merged.gds FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/gds.stamp flow/fill.py
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/fill.stamp
+	$(PYTHON) flow/fill.py --gds $(PNR_DIR)/merged.gds --def $(PNR_DIR)/final.def --out $@ --threads 4 \
 	  > $(PNR_DIR)/fill.log 2>&1 || { tail -n 20 $(PNR_DIR)/fill.log; exit 1; }
 	@grep -E "fill shapes|wrote" $(PNR_DIR)/fill.log
 
@@ -197,9 +256,9 @@ $(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
 	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-# Release 3.1 is checked on its final layout, which holds the spares, and its utilization is
-# release 3.0's placed cells with every cell that the ECO added
-ifeq ($(SPARES),)
+# Releases 3.1 and 3.2 are checked on their final layouts, which hold the spares, and their
+# utilization is release 3.0's placed cells with every cell that release 3.1's ECO added
+ifeq ($(SPARES)$(LEVEL),)
 FLOORPLAN_DEF := $(PNR_DIR)/3_place.def
 FLOORPLAN_INPUTS := $(FLOORPLAN_DEF)
 FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(FLOORPLAN_DEF)
@@ -290,12 +349,16 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDO
 
 .PHONY: ci test-model unit-benches bench-lanes signoff-function signoff-bench signoff-early signoff signoff-layout cases
 
-ifeq ($(SPARES),)
-SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
-else
+ifneq ($(LEVEL),)
+SIGNOFF_CONFIG := signoff/$(TOP)_3_2.toml
+MODEL_TESTS := $(WORK)/src/tests/model
+else ifneq ($(SPARES),)
 SIGNOFF_CONFIG := signoff/$(TOP)_3_1.toml
-endif
 MODEL_TESTS := tests/model
+else
+SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
+MODEL_TESTS := tests/model
+endif
 SIGNOFF_OUT := $(WORK)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -321,67 +384,88 @@ signoff-function:
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
-# CI runs three jobs side by side: the layout, the function checks, and the other tests followed
-# by release 3.0's checks of its placed design. A job takes four threads, or eight in synthesis
-# and detailed routing. Release 3.1's checks stand in for release 3.0's after placement, so
-# release 3.0 is built up to its final database only.
+# CI runs three jobs side by side: the layout, the function checks of release 3.2, and the other
+# tests followed by release 3.0's checks of its placed design. A job takes four threads, or
+# eight in synthesis and detailed routing. Releases 3.0 and 3.1 are built up to their final
+# databases, whose DEFs must equal the signed ones, and release 3.2's checks stand in for theirs
+# after placement.
 CI_JOBS ?= 3
 
 ci:
-	$(MAKE) SPARES= -k -j $(CI_JOBS) --output-sync=target --no-print-directory ci-layout ci-function ci-tests
+	$(MAKE) SPARES= LEVEL= -k -j $(CI_JOBS) --output-sync=target --no-print-directory ci-layout ci-function ci-tests
 
-.PHONY: ci-layout ci-function ci-tests ci-placed ci-spares ci-spares-checks
+.PHONY: ci-layout ci-function ci-tests ci-placed ci-spares ci-level ci-level-checks
 .NOTPARALLEL: ci-tests
 
-ci-tests: test-model unit-benches four-state bench-lanes
+# The mainline's bench and lock on release 3.0's configuration, whose sources release 3.1 keeps
+ci-tests: test-model unit-benches four-state bench-lanes signoff-bench
 
-# signoff-function on four cores
+# Release 3.2's function checks on four cores: its copy's RTL, bench, mutants and coverage
 ci-function:
+	$(MAKE) LEVEL=1 signoff-function-jobs
+
+.PHONY: signoff-function-jobs
+signoff-function-jobs: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # Only one make builds layout stages at any time, so that no stage is built twice at once. This
-# one goes up to placement, and release 3.1's make then has release 3.0 built on to its final
-# database.
+# one goes up to placement, release 3.1's make then has release 3.0 built on to its final
+# database, and release 3.2's make builds on release 3.1's.
 ci-layout:
 	$(MAKE) place
 	$(MAKE) ci-spares ci-placed
+	$(MAKE) ci-level
 
 ci-placed: check-floorplan signoff-early
 
 ci-spares:
-	$(MAKE) SPARES=1 ci-spares-checks
+	$(MAKE) SPARES=1 final
 	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
+	echo "$(RELEASE_3_1_DEF)  $(SPARE_PNR)/final.def" | sha256sum --check
 
 # The checks run in a new make once the final DEF exists, because scan-shift looks for that DEF
 # when make reads this file
-ci-spares-checks: final $(PNR_DIR)/chains.txt
-	$(MAKE) SPARES=1 gds scan-shift handoff check-layout equivalence check-floorplan spare-spacing
+ci-level:
+	$(MAKE) LEVEL=1 final
+	$(MAKE) LEVEL=1 ci-level-checks
+
+ci-level-checks: $(PNR_DIR)/chains.txt
+	$(MAKE) LEVEL=1 gds scan-shift handoff check-layout equivalence check-floorplan spare-spacing
 
 signoff-bench: $(RTL_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Every release is signed off, one after the other: the sign-off command and the project's own
-# checks on each layout, release 3.1 first, then 3.0 (a plain build), 2.0, 1.0 and 1.1. Any
-# failure fails the target. A release runs it twice: SIGNOFF_FLAGS=--record writes the figures,
-# and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags only in
-# separate runs).
+# make signoff signs the mainline's current release, 3.2: its build, the whole sign-off and the
+# project's own checks. Each earlier release has a target of its own (release-3.1-signoff,
+# release-3.0-signoff, release-signoff for 2.0, 1.0 and 1.1), and release-signoff-all runs them
+# all. Any failure fails the target. A release runs it twice: SIGNOFF_FLAGS=--record writes the
+# figures, and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags
+# only in separate runs).
 SIGNOFF_FLAGS ?=
 # A whole run at the command's default of one job a core ran out of the machine's 47 GB; six jobs
 # peak at about 42 GB
 SIGNOFF_JOBS ?= 6
 
 signoff:
+	$(MAKE) SPARES= LEVEL=1 signoff-layout
+
+.PHONY: release-3.1-signoff release-signoff-all
+release-3.1-signoff:
+	$(MAKE) LEVEL= SPARES=1 signoff-layout
+
+release-signoff-all:
 	status=0; \
-	$(MAKE) SPARES=1 signoff-layout || status=1; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) release-3.1-signoff || status=1; \
 	$(MAKE) release-3.0-signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
 	exit $$status
 
-signoff-layout: gds
+signoff-layout: gds synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff compare-views idle-power \
-	  $(if $(SPARES),spare-spacing) || status=1; \
+	  $(if $(SPARES)$(LEVEL),spare-spacing) || status=1; \
 	exit $$status
 
 # Small copy of the placed layout for the README
@@ -423,23 +507,43 @@ CORRELATION_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef
 CORRELATION_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(LIBERTY_SLOW))
 
-# Release 3.1 keeps release 3.0's placement, tree and global routes, so its stage logs are those
-# of 3.0 up to routing, and its own after the ECO
-ifeq ($(SPARES),)
+# Releases 3.1 and 3.2 keep release 3.0's placement, tree and global routes, so their stage logs
+# are those of 3.0 up to routing, and their own after the ECO (for 3.2 the metal-only stage)
+ifeq ($(SPARES)$(LEVEL),)
 CORRELATION_LOGS ?= $(PNR_DIR)
 else
 CORRELATION_LOGS ?= $(WORK)/stage_logs
+FINAL_STAGE_LOG := $(if $(LEVEL),metal_eco,final)
 
 $(CORRELATION_LOGS): $(PNR_DIR)/final.def
 	mkdir -p $@
 	for log in place cts route; do ln -sfn $(abspath $(RELEASE_PNR))/$$log.log $@/$$log.log; done
-	ln -sfn $(abspath $(PNR_DIR))/final.log $@/final.log
+	ln -sfn $(abspath $(PNR_DIR))/$(FINAL_STAGE_LOG).log $@/final.log
 endif
 
 correlation: $(CORRELATION_LOGS)
 	$(PYTHON) scripts/correlation.py --def $(CORRELATION_DEF) --logs $(CORRELATION_LOGS) --tech-setup $(TECH_SETUP) \
 	  --sdc $(SDC) --signoff-spef $(CORRELATION_SPEF) --signoff-liberty $(CORRELATION_LIBERTY) \
 	  --work $(WORK)/correlation
+
+# =============================================================================
+# CELL LIBRARY REVISIONS
+# =============================================================================
+# Sign-off's parasitics of the routed layout timed with the kit's cell library, which the flow
+# reads, and with the platform's older copy, which sign-off reads, at the slow and fast corners
+# in the functional mode. A sign-off run of the layout must come first.
+
+.PHONY: library-revision
+
+LIBRARY_REVISION_DIR := $(WORK)/library_revision
+LIBRARY_REVISION_SPEF := $(SIGNOFF_OUT)/$(TOP)/parasitics
+
+library-revision: $(PNR_DIR)/6_final.v
+	mkdir -p $(LIBRARY_REVISION_DIR)
+	$(PYTHON) scripts/library_revision.py --netlist $< --slow-spef $(LIBRARY_REVISION_SPEF)/slow_1p08V_125C.spef \
+	  --fast-spef $(LIBRARY_REVISION_SPEF)/fast_1p32V_m40C.spef --top $(TOP) --sdc $(SDC) --tech-setup $(TECH_SETUP) \
+	  --cell-library $(dir $(firstword $(LIBERTY_SLOW))) $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	  --out $(LIBRARY_REVISION_DIR) --threads 4 | tee $(LIBRARY_REVISION_DIR)/summary.txt
 
 # =============================================================================
 # SUPPLY FEED POINTS
@@ -524,7 +628,7 @@ idle-power: $(POWER_INPUTS)
 
 check-layout: $(PNR_DIR)/6_final.odb
 	@rm -f $(PNR_DIR)/check_layout.log
-	$(call RUN_STAGE,check_layout) > /dev/null || { tail -n 20 $(PNR_DIR)/check_layout.log; exit 1; }
+	$(if $(LEVEL),ROUTER_DRC_REPORT=$(PNR_DIR)/6_metal.drc.rpt) $(call RUN_STAGE,check_layout) > /dev/null || { tail -n 20 $(PNR_DIR)/check_layout.log; exit 1; }
 	$(PYTHON) scripts/check_layout.py --log $(PNR_DIR)/check_layout.log --pending signoff/pending
 
 # =============================================================================
@@ -584,8 +688,16 @@ metal-eco-trial:
 RELEASE_3_0_DEF := 2facae22868b18c005ffff5708532680228744e8557e5127532938e5da99038a
 
 release-3.0:
-	$(MAKE) SPARES= gds
+	$(MAKE) SPARES= LEVEL= gds
 	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
+
+# Release 3.1 is make SPARES=1 gds, and its final DEF must equal the signed one byte for byte
+.PHONY: release-3.1
+RELEASE_3_1_DEF := 4570ea097580bf704a0ed2b44290e0e8c5292d1fb34759f414c499c7ad6b6e9b
+
+release-3.1:
+	$(MAKE) LEVEL= SPARES=1 gds
+	echo "$(RELEASE_3_1_DEF)  $(SPARE_PNR)/final.def" | sha256sum --check
 
 # =============================================================================
 # RELEASES 1.0 AND 1.1
@@ -645,13 +757,17 @@ release-2.0-signoff: release-2.0 release-1.0 release-1.1
 	$(RELEASE_2_0_MAKE) signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The views against the last release's: the abstract's pins and the timing arcs of each mode and
-# corner. Release 3.1 is compared with release 3.0 (a plain build), and 3.0 with 2.0.
-ifeq ($(SPARES),)
-REFERENCE_HANDOFF := $(RELEASE_2_0_DIR)/build/pnr/handoff
-REFERENCE_VIEWS = $(MAKE) release-2.0 && $(RELEASE_2_0_MAKE) handoff
-else
+# corner. Release 3.2 is compared with release 3.1, 3.1 with release 3.0 (a plain build), and 3.0
+# with 2.0.
+ifneq ($(LEVEL),)
+REFERENCE_HANDOFF := $(SPARE_PNR)/handoff
+REFERENCE_VIEWS = $(MAKE) LEVEL= SPARES=1 handoff
+else ifneq ($(SPARES),)
 REFERENCE_HANDOFF := $(RELEASE_PNR)/handoff
 REFERENCE_VIEWS = $(MAKE) SPARES= handoff
+else
+REFERENCE_HANDOFF := $(RELEASE_2_0_DIR)/build/pnr/handoff
+REFERENCE_VIEWS = $(MAKE) release-2.0 && $(RELEASE_2_0_MAKE) handoff
 endif
 
 .PHONY: compare-views
@@ -669,7 +785,7 @@ compare-views: handoff
 # release 2.0's final layout.
 .PHONY: release-3.0-signoff
 release-3.0-signoff: release-2.0
-	$(MAKE) SPARES= signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) SPARES= LEVEL= signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The sign-offs and the project's checks of each earlier release, as its tree runs them: 2.0,
 # then 1.0 and 1.1

@@ -186,7 +186,12 @@ detail UNROUTED $unrouted
 result unrouted_nets [llength $unrouted]
 
 # ROUTER DRC
-result router_drc_markers [count_markers $::env(PNR_DIR)/5_route.drc.rpt]
+# A metal-only change has its own routing report in place of the route stage's
+set router_report $::env(PNR_DIR)/5_route.drc.rpt
+if {[info exists ::env(ROUTER_DRC_REPORT)]} {
+  set router_report $::env(ROUTER_DRC_REPORT)
+}
+result router_drc_markers [count_markers $router_report]
 
 # The route stage's report misses the fill, so the router's checker runs again on the final layout
 set report $::env(PNR_DIR)/check_layout.drc.rpt

@@ -104,6 +104,47 @@ proc take_spare {master_name x y} {
   return $inst
 }
 
+# take_spare_spread MASTER X Y: the nearest spare of the kind that leaves another one of its kind
+# unused within a module's reach, so that a fix drawing from several modules keeps every kind
+# in every module
+set module_reach_um 60
+proc take_spare_spread {master_name x y} {
+  global spares dbu module_reach_um
+  set reach [expr {$module_reach_um * $dbu}]
+  set candidates [dict get $spares $master_name]
+  set best ""
+  foreach inst $candidates {
+    lassign [$inst getLocation] sx sy
+    set partner 0
+    foreach other $candidates {
+      if {$other eq $inst} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      if {abs($ox - $sx) + abs($oy - $sy) <= $reach} {
+        set partner 1
+        break
+      }
+    }
+    if {!$partner} {
+      continue
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "no spare $master_name left with a partner in its module"
+  }
+  set inst [lindex $best 1]
+  dict set spares $master_name [lsearch -all -inline -not -exact $candidates $inst]
+  lassign [$inst getLocation] sx sy
+  puts [format "METAL %s %s at %.1f %.1f, %.1f um from its target" [$inst getName] $master_name \
+    [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] [expr {[lindex $best 0] / double($dbu)}]]
+  return $inst
+}
+
 # Takes a spare's inputs off its ties; the tie nets are routed again
 set touched [dict create]
 set watched [dict create]
@@ -199,6 +240,17 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 
+# SPARE SPACING
+# The spares that are left are judged before anything is routed, since a metal-only fix cannot
+# add a cell to mend the spacing afterwards
+if {[info exists ::env(SPACING_CHECK)] && $::env(SPACING_CHECK) ne ""} {
+  set connected_def $::env(PNR_DIR)/6_connected.def
+  write_def $connected_def
+  if {[catch {exec {*}$::env(SPACING_CHECK) --def $connected_def >@ stdout 2>@ stderr}]} {
+    error "the spares left by the change fail the spacing check"
+  }
+}
+
 # ROUTING
 set added {}
 set routed [route_changes [dict values $touched] $reports metal]
@@ -213,8 +265,11 @@ write_def $::env(PNR_DIR)/final.def
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rules -for_timing
-report_corners "extracted after the change"
+report_corners extracted
 dict for {pin before} $watched {
   puts [format "METAL setup slack at %s %.3f ns before, %.3f ns after" $pin $before \
     [get_property [get_pins $pin] slack_max]]
+}
+if {[info exists after_change]} {
+  eval $after_change
 }
