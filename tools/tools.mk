@@ -17,6 +17,10 @@ RUN_STAGE = laypnr -threads 4 -no_init -no_splash -exit -log $(PNR_DIR)/$(1).log
 # The routing stage sources this for the router's own repair on extracted wires
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 
+# The antenna trial routes the metal-only stage without the router's own antenna cure, so that a
+# spare diode has to mend the net
+ANTENNA_TRIAL_ROUTE := -skip_antennas
+
 # EQUIVALENCE
 comma := ,
 space := $(subst ,, )
