@@ -677,6 +677,28 @@ metal-eco-trial:
 	RELEASE_DIR=build/spare/pnr ECO_CHANGE=$(METAL_CHANGE) $(call RUN_STAGE,metal_eco)
 	signoff run signoff/$(TOP)_3_1_metal.toml --only frozen,timing,routing,antenna -j 4 --out build/metal/signoff
 
+# The same stage on a scratch copy, once, to show a spare diode mending an antenna violation:
+# buffer pairs of spares on long nets (eco/antenna_trial.tcl), routed without the router's own
+# antenna cure. Sign-off's antenna check must fail on the layout before the diode joins it and
+# pass on the final one. Outside CI, and not released.
+
+.PHONY: antenna-trial
+
+ANTENNA_DIR := build/antenna/pnr
+ANTENNA_SIGNOFF := build/antenna/signoff
+
+antenna-trial: PNR_DIR := $(ANTENNA_DIR)
+antenna-trial:
+	$(MAKE) LEVEL= SPARES=1 final
+	rm -rf $(ANTENNA_DIR) $(ANTENNA_SIGNOFF) && mkdir -p $(ANTENNA_DIR) $(ANTENNA_SIGNOFF)
+	RELEASE_DIR=build/spare/pnr ECO_CHANGE=eco/antenna_trial.tcl ECO_ROUTE_FLAGS='$(ANTENNA_TRIAL_ROUTE)' \
+	  $(call RUN_STAGE,metal_eco)
+	grep -q 'for the antenna rule at' $(ANTENNA_DIR)/metal_eco.log
+	! signoff run signoff/$(TOP)_3_2_antenna.toml --only antenna -j 2 -D layout=no_diode \
+	  --out $(ANTENNA_SIGNOFF)/no_diode | tee $(ANTENNA_SIGNOFF)/no_diode.out
+	grep -q 'nets break an antenna rule' $(ANTENNA_SIGNOFF)/no_diode.out
+	signoff run signoff/$(TOP)_3_2_antenna.toml --only antenna,frozen -j 2 -D layout=final --out $(ANTENNA_SIGNOFF)/final
+
 # =============================================================================
 # RELEASE 3.0
 # =============================================================================
