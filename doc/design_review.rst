@@ -242,3 +242,47 @@ against the sign-off command's notes.
 |      |                                      |          | are sized to the window.               |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 
+
+Release 3.2 (status_step_done as a level)
+-----------------------------------------
+
+The plan of release 3.2 was read against the interface specification, the top level's status
+block, the stream units, the bench's status monitor, the spare map and release 3.1's records.
+
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                   |
++======+======================================+==========+========================================+==============================+
+| L1   | With the host's next packet already  | serious  | The specification states the minimum   | the bench's status monitor   |
+|      | offered, the header is taken once    |          | high time from the RTL (4 fabric plus  | in every run: 71.4 ns (10    |
+|      | the acknowledge has crossed back, so |          | 4 core periods, 68.6 ns), and the      | core cycles) shortest in the |
+|      | the level lasts only some 70 to 95   |          | integration notes tell the chip to     | workload, fabric-reset and   |
+|      | ns, and a controller that waits on   |          | latch the synchronized edge when       | packet-during-step runs,     |
+|      | the level can lose it.               |          | packets are queued.                    | checked against the minimum  |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| L2   | The reset runs reset during STEP     | serious  | The three reset runs gain scenarios    | the bench on the copy, and   |
+|      | input, factorization or a held       |          | after a complete RESULT and before the | the hand mutants of the      |
+|      | RESULT, and the next header clears   |          | next packet, with the reset's phase    | changed line (run record     |
+|      | the level before any reset, so a     |          | swept over the cycles where the last   | *Release 3.2*)               |
+|      | mutant that drops the abort term     |          | write, the rise and the abort meet.    |                              |
+|      | would survive.                       |          | The run count and the cases stay.      |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| L3   | The nearest modules to the status    | serious  | The change takes one inverter and      | the spacing script inside    |
+|      | register are in the south row, with  |          | three NOR2s, each from a module that   | the metal-only stage before  |
+|      | one AOI21 each. Using it leaves      |          | keeps another of its kind, and the     | routing, and ``make LEVEL=1  |
+|      | logic cells 344 to 459 um from the   |          | spacing script judges the spares left  | spare-spacing``: 14 of 14,   |
+|      | next one, over the 300 um limit.     |          | before anything is routed.             | largest 288.4 um             |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| L4   | The plan put 3.2's RTL and bench     | serious  | As release 1.1: a patch in ``eco/``    | ``signoff/whakatane_ldl_3_2. |
+|      | into the mainline and the bench out  |          | applied to a copy, the mainline and    | toml``, ``make release-3.0`` |
+|      | of the lock, so make could no longer |          | the lock unchanged, and goals of its   | and ``make release-3.1``,    |
+|      | rebuild 3.1, and the release had no  |          | own (cells added, removed, moved and   | CI's build of both to their  |
+|      | targets of its own.                  |          | resized 0, nets rerouted at most 24).  | signed DEFs                  |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| L5   | A fabric reset landing as the last   | serious  | The abort takes priority: NOT abort    | the swept fabric-reset       |
+|      | RESULT beat is written lets set and  |          | AND (set OR (Q AND NOT clear)). A      | scenario of L2, which must   |
+|      | abort meet. With the set winning the |          | reset asserted in the core cycle       | see every outcome of the     |
+|      | level is 1 for one cycle for a       |          | before the write still gives one       | specification's table        |
+|      | RESULT that never leaves.            |          | cycle, since the core sees it only     |                              |
+|      |                                      |          | through its synchronizer; the          |                              |
+|      |                                      |          | specification says so.                 |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+

@@ -480,3 +480,30 @@ abstract's pins and the timing arcs with release 3.0's. The chip takes anew:
   flops, clock and clock gate. A metal-only fix takes its cells from there (layout flow, Spare
   cells and metal-only fixes). The map is regenerated from the final DEF by ``make SPARES=1
   spare-map`` and must be rebuilt after each fix, since a used spare leaves it.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ``status_step_done`` held as a level, made from release 3.1's
+spare cells on the metal and via masks alone. Nothing changes at the pins: sign-off's frozen
+check keeps 3.1's ports, pins, pin order, outline, placement, base layers and clock tree, and
+``make LEVEL=1 compare-views`` finds the abstract's pins unchanged and the same set of timing
+arcs in every view. The chip takes anew:
+
+* Status. ``status_step_done`` rises one core cycle after the last beat of a RESULT is written
+  into the output FIFO, as the pulse did, and now stays high until ``status_busy`` rises for the
+  next packet (interface specification, Status outputs). The chip's synchronizer sees it at
+  any ``fabric_clk`` or bus clock up to 100 MHz.
+* Latch the edge when packets are queued. If the host offers its next packet before the level
+  rises, the level lasts only the acknowledge round trip, at least 4 ``fabric_clk`` plus 4
+  ``core_clk`` periods (68.6 ns at 100 and 140 MHz), before ``status_busy`` takes over. A reader
+  that polls the level more slowly can miss it, so the chip's interrupt controller must latch
+  the synchronized rising edge rather than wait on the level, and a polling host should read
+  ``status_busy`` with it.
+* Resets. A core reset clears the level at once. A fabric reset clears it when the core-side
+  abort takes effect, two ``core_clk`` edges after ``fabric_rst_n`` falls, and no RESULT raises
+  it from then on. A RESULT whose last write falls in the core cycle after the fabric reset was
+  asserted still raises it for one cycle, since the core has not yet seen the reset.
+* Timing views. Only the status outputs' clock-to-output arcs move: ``status_step_done`` by up
+  to +0.055 ns at slow and +0.022 ns at fast, since its register's output gains a branch to the
+  new gates, and ``status_busy`` by -0.002 ns. Every other arc stays within 0.001 ns.

@@ -792,3 +792,59 @@ now on lane 3's FMA tag into the factor sequencer, and hold +0.117 ns at fast. E
 its margin on sign-off's parasitics (routed 0.473 ns below placement). No 3.0 cell moved, was
 removed or changed size. The metal-only stage made its trial change from spares alone (run
 record *Release 3.1*).
+
+Step done as a level (release 3.2)
+----------------------------------
+
+The status outputs are ``core_clk`` registers, and the chip takes them into its own clock
+domains through two-flop synchronizers. Its interrupt controller latches the synchronized
+rising edge of ``status_step_done``, and neither ``fabric_clk`` (100 MHz) nor the chip's bus
+clock is faster than 10 ns. A pulse of one core cycle (7.14 ns at 140 MHz) can fall between two
+sampling edges, and the chip then misses a finished step. From release 3.2 ``status_step_done``
+is a level: it rises at the edge where the pulse rose, one core cycle after the last RESULT beat
+is written into the output FIFO, and falls at the edge where ``status_busy`` rises for the next
+packet of any type. A core reset clears it at once. The abort of a fabric reset clears it too
+and wins over a rise at the same edge, so a RESULT whose flush the core has seen never raises
+it (3.1's pulse could appear there). A cut RESULT raises nothing. The stream outputs, the pivot
+report, the cycles of a step, the other status outputs and the ports stay as they are.
+
+The next header cannot be taken before the reply's acknowledge has crossed to ``fabric_clk``,
+so the rise always comes first. With the host's next packet already waiting, the level stays
+high only for that round trip: two ``fabric_clk`` edges of synchronizer, one for
+``s_axis_tready``, one to take the header, one to write it into the input FIFO, two
+``core_clk`` edges of synchronizer, one for the beat register, one for the parser and one for
+``status_busy``. That is at least 4 fabric and 4 core periods, 68.6 ns (10 core cycles) at 100
+and 140 MHz, enough for a reader at 100 MHz behind two flip-flops but short for one that waits on
+the level. The chip therefore latches the edge, as the integration notes say.
+
+It is an ECO in the requirements' sense. The mainline's RTL, bench and scripts stay those of
+release 3.1, so ``make gds`` and ``make SPARES=1 gds`` still rebuild 3.0 and 3.1. The change to
+the RTL, the interface specification and the bench is a patch in ``eco/`` that make applies to a
+copy, as for release 1.1, and the copy's synthesized netlist is the one that sign-off's
+equivalence check compares with the routed netlist. In the layout the change is made from
+release 3.1's spares on the metal and via masks alone.
+
+The register's data input becomes NOT abort AND (set OR (Q AND NOT clear)):
+
+=========  ================================================================================
+Term       Existing net
+=========  ================================================================================
+set        the register's present data net, the RESULT's done flag of the reply formatter
+clear      the data net of the ``status_busy`` register (parser busy OR solver busy), so the
+           level falls at the edge where ``status_busy`` rises
+abort      an inverted copy of the fabric-state synchronizer's output, the core-side abort
+=========  ================================================================================
+
+The gates are NOR(abort, NOR(set, NOR(NOT Q, clear))), one inverter and three two-input NORs.
+Those types come two to a module, and each is taken from a module that keeps the other one, so
+every logic cell keeps every spare type as near as before. An AND-OR-invert would save a gate,
+but the south-row modules have only one each, and taking it would leave cells south of such a
+module 344 to 459 um from the next one, over the 300 um limit. The metal-only stage judges the
+spares left over with the spacing script before it routes anything.
+
+No cell is added, moved or resized and no base layer changes. The stage reroutes the four new
+nets, the four existing nets that gain a load and the tie nets of the modules whose spares it
+takes, checks each against the antenna rule and would join a spare diode where one is needed.
+The status register keeps its cell, place, clock and scan position, and its output gains a
+branch, so the status port budget (3.5 ns) and the new path are timed again in both modes at
+both corners.

@@ -173,7 +173,17 @@ A first record run stopped, since the frozen check's exception ``margin_*`` matc
 (buffers that move no cell are allowed by the logic kind); the exception now names the spares
 alone. The frozen check kept ports, pins, pin order, outline, placement, logic and clock tree
 with 2,378 cells added, 0 removed, resized or moved, and 1,869 nets rerouted (the parent clock
-nets, the changed nets, and neighbours that the detailed router moved). The mutation check
+nets, the changed nets, and neighbours that the detailed router moved).
+
+The ECO's lists name 2,699 added cells (2,693 spares and 6 margin buffers), and the frozen
+check counts 2,378. The 321 it leaves out are exactly the spare flops. The check's own notes
+account for them: "logic: frozen.except allows 321 changes" (one new register for each spare
+flop, which the logic kind reports as a change and the ``spare_*`` exception allows) and
+"clock_tree: frozen.except allows 446 changes" (the 321 flops, their 107 leaf buffers and the 18
+feeds). The figures fit the reading that new registers are counted there and not in
+``cells_added``: 2,699 less the 321 flops is 2,378, the 2,372 spare gates, buffers, ties and
+diodes and the 6 margin buffers. The command's documentation does not say so, and no run
+separated the two. The mutation check
 caught 26 of 30 and 15 of 20, as on 3.0's RTL. The workload draws 75.54 mW at the typical corner
 (3.0: 74.61 mW): clock 24.95, sequential 37.85, combinational 11.97, macros 0.78 mW, leakage
 0.049 mW; a workload takes 23,471 nJ. IR drop is 0.071% on VDD and 0.068% on VSS.
