@@ -92,9 +92,15 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  +------------------------+----------------------------+--------------------------+--------------+
  | ``status_error``       | 0 at once                  | Kept                     | 0 at once    |
  +------------------------+----------------------------+--------------------------+--------------+
-@@ -670,9 +696,10 @@
+@@ -669,10 +695,16 @@
+ with code 7 (CUT) and tlast, as soon as the output FIFO has room. The host sees a RESULT
  whose tlast comes early, on a beat that reads as an ERROR header with code 7.
  
++The FIFO's write stage belongs to the link domain, so a beat that the formatter has already
++passed to it is written at the next ``core_clk`` edge even when a core reset is asserted before
++that edge. A RESULT whose last beat is in the write stage when the core reset is asserted is
++therefore written whole and counts as already in the output FIFO.
++
  A RESULT whose last beat is already in the output FIFO is delivered whole and gets no CUT
 -beat. Its ``status_step_done`` pulse follows that write by up to two ``core_clk`` cycles, so a
 -core reset asserted in those cycles removes the pulse, since the reset clears the status
@@ -106,7 +112,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Fabric reset alone
  ~~~~~~~~~~~~~~~~~~
-@@ -682,6 +709,30 @@
+@@ -682,6 +714,30 @@
  STEP after the release runs at once. The first beat that the host sends after the release
  must be a header.
  
