@@ -169,7 +169,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - ``status_configured`` rises only after the tlast of a CONFIG and falls only during a CONFIG
    or a core reset.
  
-@@ -116,6 +128,51 @@
+@@ -116,6 +128,52 @@
  hit a held RESULT, because the host only releases ``m_axis_tready`` up to 6 fabric cycles
  after the release and the CUT beat needs room in the output FIFO.
  
@@ -211,8 +211,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +
 +A fabric reset flushes the RESULT in every row, so nothing of it may appear after the release.
 +A core reset in the cycle before W still lets the last beat land at W, and the RESULT then comes
-+out whole without a rise. The interface specification does not say whether such a RESULT counts
-+as partly written, so the bench accepts either outcome in that cycle.
++out whole without a rise, as the interface specification (Core reset alone) states. The bench
++still accepts a cut RESULT in that cycle too, so it would not catch a write stage that the core
++reset clears.
 +
 +After each pass the run goes on with the recovery packet of the resets above and, where the
 +configuration was lost, a CONFIG. Two STEPs follow back to back (after a fabric reset the recovery
@@ -221,7 +222,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutants no run can catch
  ------------------------
  
-@@ -168,6 +225,15 @@
+@@ -168,6 +226,15 @@
  ``step_cycles`` counts ``core_clk`` edges from the header handshake of a STEP to the handshake
  of the tlast beat of its RESULT.
  

@@ -1,0 +1,172 @@
+Release 3.2: status_step_done as a level
+========================================
+
+Release 3.2 holds ``status_step_done`` high from a RESULT's rise until ``status_busy`` rises for
+the next packet, so that a chip clocked at 100 MHz behind a two-flop synchronizer cannot miss a
+finished step. The change is ``eco/step_done_level.patch`` on a copy of release 3.1's sources
+and a metal-only ECO on release 3.1's routed database (``make LEVEL=1 gds``), signed off against
+``signoff/whakatane_ldl_3_2.toml``.
+
+The change
+----------
+
+The status register's data input became NOT abort AND (set OR (Q AND NOT clear)). The
+metal-only stage (``flow/metal_eco.tcl`` with ``eco/step_done_level.tcl``) found the nets from
+the ports and built it from spares as NOR(abort, NOR(set, NOR(NOT Q, clear))):
+
+=========  ===============================  ==================================================
+Term       Net                              How it was found
+=========  ===============================  ==================================================
+Q          ``net50535``                     output of the register behind ``status_step_done``
+set        ``net33370``                     that register's data net (the RESULT's done flag)
+clear      ``_025848_``                     data net of the register behind ``status_busy``
+abort      ``_010540_``                     inverted copy of ``u_link_sync.q`` (found by name),
+                                            the copy whose driver is nearest the final NOR
+=========  ===============================  ==================================================
+
+=======================  ==========  ==================  ====================  =================
+Spare                    Cell        Place (um)          Distance to its       Joins
+                                                         target (um)
+=======================  ==========  ==================  ====================  =================
+``spare_c07_r01_nor_0``  nor2_1      1772.6, 351.5       92.9                  abort, next
+``spare_c08_r01_nor_1``  nor2_1      2012.6, 366.7       80.5                  NOT Q, clear
+``spare_c07_r02_nor_0``  nor2_1      1765.0, 608.6       225.1                 set, held
+``spare_c07_r01_inv_0``  inv_1       1759.2, 355.3       75.7                  Q
+=======================  ==========  ==================  ====================  =================
+
+The first NOR's target is the status register, the second's the point between the status
+registers, the third's the status register again. The third came from the module north of the
+register because the nearest module had given its first NOR already and must keep one.
+Before routing, the stage wrote ``6_connected.def`` and the spacing script judged the spares
+left: 14 of 14, ``nor2_1`` 211 spares left with the largest distance 272.4 um, ``inv_1`` 213 with
+272.1 um, every type within 288.4 um (limit 300).
+
+Layout
+------
+
+The stage routed 12 nets in one round, with no router DRC marker and no antenna violation: the
+four new nets, the four that gained a load (Q, set, clear and the abort copy) and four tie nets
+of the three modules. ``scripts/eco_net_diff.py`` between 3.1's and 3.2's final DEFs finds 15
+nets with changed wiring, the 12 and three neighbours that the detailed router nudged by at most
+2.52 um (``net23997``, ``net24061`` and lane 3's ``bank_tag[0]``). No cell was added, removed,
+moved or resized.
+
+================================================  =============  =============
+Figure (router's extraction, ``metal_eco.log``)   Before         After
+================================================  =============  =============
+Worst setup, slow                                 +0.477 ns      +0.477 ns
+Worst hold, fast                                  +0.113 ns      +0.113 ns
+Setup at the status register's data pin           +1.691 ns      +2.026 ns
+``status_step_done`` port, setup at slow          +1.86 ns       +1.81 ns
+``status_busy`` port, setup at slow               +1.16 ns       +1.16 ns
+================================================  =============  =============
+
+``make LEVEL=1 compare-views`` against release 3.1 found the abstract's pins the same and the
+same arcs in all four views. Only ``status_step_done``'s clock-to-output arcs moved, by +0.055
+ns at slow and +0.022 ns at fast, since the register's output now also drives the spare
+inverter, and ``status_busy``'s by -0.002 ns.
+
+Sign-off, working build
+-----------------------
+
+Before the whole run, ``--only`` runs on the working build (same final DEF):
+
+::
+
+   PASS  frozen       9 of 9 items passed, 329 s
+           note: logic: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  rtl          7 of 7 items passed, 1284 s
+   PASS  crossings    7 of 7 items passed, 136 s
+   PASS  slack        42 of 42 items passed, 642 s
+   figures: period_ns=7.14 setup_slack_ns=0.33854 hold_slack_ns=0.11744
+   PASS  bench        16 of 16 items passed, 232 s
+           note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+
+The frozen check kept ports, pins, pin order, outline, placement, base layers, clock tree and
+logic against release 3.1's final DEF, with the status register as its one logic exception, and
+counted 0 cells added, removed, resized or moved and 15 nets rerouted (goal at most 24, stated
+in the configuration from the change before the run).
+
+Bench
+-----
+
+The copy's bench replaces the pulse check ("never high for two core cycles in a row") with a
+level monitor in every run: a rise only for a RESULT, the level held while the host waits, the
+fall exactly at the edge where ``status_busy`` rises, 0 at once in a core reset, and the fabric
+reset's cases of the specification. Whenever the next packet was offered before the rise, the
+high time must be at least 4 fabric plus 4 core periods. The three reset runs keep their six
+resets and gain a sweep of resets after a complete RESULT: the host holds ``m_axis_tready`` so
+that the RESULT's last beat enters the output FIFO only when it reads, and the reset is asserted
+at 15 phases from before that write to after the rise. The fabric-reset run must see all three
+outcomes of the specification's table (no rise, one cycle, rise then fall at the abort).
+
+The bench was run by its own script in the project's simulator flow (Verilator, as sign-off
+runs it), four runs side by side, and then by sign-off (``--only lock,design,bench,mutants,
+coverage`` on the working build, ``build/level/signoff/function``):
+
+===========================  =========  ===========================================
+Run                          Wall time  Shortest high time with a waiting packet
+===========================  =========  ===========================================
+workload                     4.2 s      71.4 ns, 10 cycles
+backpressure                 2.4 s      78.5 ns, 11 cycles (one wait)
+pivots                       1.1 s      none (one packet at a time)
+malformed                    0.5 s      none
+limits                       3.8 s      none
+packet_during_step           3.4 s      71.4 ns, 10 cycles
+reset_core                   6.3 s      78.5 ns, 11 cycles
+reset_fabric                 8.0 s      71.4 ns, 10 cycles
+reset_both                   8.2 s      78.5 ns, 11 cycles
+corners                      1.5 s      none
+uncoupled                    0.1 s      none
+scan_mode                    1.4 s      none
+===========================  =========  ===========================================
+
+The shortest high time is 71.4 ns (10 cycles of 7.14 ns) against the specification's minimum
+of 68.6 ns, and the longest with a waiting packet 78.5 ns (86.2 ns at 7.84 ns), within the one
+extra period of each clock that the specification allows. The reset runs took 1 to 2 s each
+before the sweep. The sweep reached every outcome in every reset run:
+
+==============  ==============================================================
+Run             Outcomes of the 15 swept resets
+==============  ==============================================================
+reset_fabric    5 no rise, 2 high for one cycle, 8 rise then fall at the abort
+reset_core      5 cut, 4 whole without a rise, 6 cleared at once
+reset_both      9 no rise, 6 cleared at once
+==============  ==============================================================
+
+The core-reset sweep found one cycle in which the specification was wrong. A core reset
+asserted in the cycle before the last write lets the beat in the FIFO's write stage, which is
+link state, land, so the RESULT leaves whole with no CUT beat and no rise. The specification
+had said a partly written reply is cut; its Core reset alone section now says that a beat in the
+write stage is still written. The bench accepts either outcome in that one cycle and says so.
+
+Release 3.1's RTL fails the new bench in all twelve runs ("fell 1 core cycles after its rise, at
+an edge at which status_busy did not rise"). Each hand mutant of the changed line, made in a
+throwaway copy of the RTL, fails it:
+
+=============================================  ==============================================
+Mutant of the data input                       Runs that fail
+=============================================  ==============================================
+``~abort &`` dropped                           reset_fabric (rises at the third edge after the
+                                               fabric reset falls, and stays high)
+``result_done |`` dropped                      all twelve (never rises)
+hold term dropped                              all twelve (falls without busy)
+hold without the clear                         all twelve (still high when busy rises)
+clear on ``~status_busy`` (the register)       all twelve (falls without busy)
+``|`` and ``&`` swapped in the hold            all twelve (rises with no RESULT)
+set wins over abort                            reset_fabric (the sweep point where the abort
+                                               lands at the write edge)
+=============================================  ==============================================
+
+Sign-off's mutation check on the copy caught 26 of 30 (bar 85%) and 15 of 20 in the control
+draw (bar 70%), with 2 and 1 proved equivalent and 1 and 1 set aside by its rule. Neither draw
+holds a mutant of the changed line, so the hand mutants above stand for it. The survivor in
+the top level is 13, the unit gates' enable (``~config_store_idle`` stuck at 1), as in release
+2.0. Coverage is 98.18% of lines and 96.91% of branches. The twelve runs took 58 s in all in
+sign-off's simulator, which notes that over 40 s slows gate-level simulation and mutants.
+
+Not run or open
+---------------
+
+OPEN32
