@@ -79,3 +79,19 @@ whakatane_ldl_3_1,step_cycle_margin,10415
 whakatane_ldl_3_1,synth_cells,145474
 whakatane_ldl_3_1,timed_endpoints,132707
 whakatane_ldl_3_1,wire_length_um,1.50213e+07
+whakatane_ldl_3_2,bench_lanes,4
+whakatane_ldl_3_2,bench_step_cycles,9185
+whakatane_ldl_3_2,cell_area_um2,3.4158e+06
+whakatane_ldl_3_2,core_area_um2,8.218e+06
+whakatane_ldl_3_2,die_area_um2,8.34534e+06
+whakatane_ldl_3_2,excepted_endpoints,716
+whakatane_ldl_3_2,exceptions,14
+whakatane_ldl_3_2,hold_slack_ns,0.117439
+whakatane_ldl_3_2,max_delays_ns,47.14
+whakatane_ldl_3_2,period_ns,7.14
+whakatane_ldl_3_2,power_mw,75.546
+whakatane_ldl_3_2,setup_slack_ns,0.338543
+whakatane_ldl_3_2,step_cycle_margin,10415
+whakatane_ldl_3_2,synth_cells,145747
+whakatane_ldl_3_2,timed_endpoints,132707
+whakatane_ldl_3_2,wire_length_um,1.50231e+07
