@@ -429,7 +429,7 @@ ci-level:
 	$(MAKE) LEVEL=1 final
 	$(MAKE) LEVEL=1 ci-level-checks
 
-ci-level-checks: $(PNR_DIR)/chains.txt
+ci-level-checks: $(PNR_DIR)/chains.txt $(RTL_FILES)
 	$(MAKE) LEVEL=1 gds scan-shift handoff check-layout equivalence check-floorplan spare-spacing
 
 signoff-bench: $(RTL_FILES)

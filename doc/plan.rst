@@ -848,3 +848,14 @@ takes, checks each against the antenna rule and would join a spare diode where o
 The status register keeps its cell, place, clock and scan position, and its output gains a
 branch, so the status port budget (3.5 ns) and the new path are timed again in both modes at
 both corners.
+
+Outcome. The metal-only stage made the change from one spare inverter and three spare NOR2s
+of three modules, routed 12 nets in one round and added, moved and resized nothing. The spares
+left keep every type within 288.4 um of every logic cell. Sign-off counts 15 nets rerouted
+(goal 24) and reads setup +0.339 ns and hold +0.117 ns at 7.14 ns, as release 3.1; the status
+register's data pin gained slack (1.69 to 2.03 ns) and the ``status_step_done`` port lost 0.05 ns
+of its 1.86 ns. The bench measured a shortest high time of 71.4 ns with a waiting packet, swept
+the resets across the rise and caught every hand mutant of the changed line. The core-reset
+sweep found that a beat in the output FIFO's write stage is written despite a core reset, which
+the specification now says. ``make signoff`` gave SIGNOFF PASS with ``--record`` in a clean clone
+(run record *Release 3.2*).

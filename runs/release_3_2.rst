@@ -166,6 +166,98 @@ the top level is 13, the unit gates' enable (``~config_store_idle`` stuck at 1),
 2.0. Coverage is 98.18% of lines and 96.91% of branches. The twelve runs took 58 s in all in
 sign-off's simulator, which notes that over 40 s slows gate-level simulation and mutants.
 
+Whole sign-off and make signoff
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of 3f14ddc with the machine to
+itself. From an empty build folder it built releases 3.0 and 3.1 and release 3.2's copy, metal
+stage, fill and GDS (final DEF df69beb3..., byte for byte the working build's), ran the whole
+sign-off on six jobs and then the project's checks. It ended with status 0 after 6,838 s (114
+min), with at most 46,229 MiB of memory in use (sampled every 10 s).
+
+::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        9 of 9 items passed
+   figures: bench_step_cycles=9185 bench_lanes=4 synth_cells=1.4575e+05 power_mw=75.546
+            period_ns=7.14 setup_slack_ns=0.33854 hold_slack_ns=0.11744
+   SIGNOFF PASS whakatane_ldl_3_2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals held: cells added, removed, moved and resized 0, nets rerouted 15 (at most 24), power
+75.546 mW (at most 90), 9,185 cycles a step. Mutants 26 of 30 and 15 of 20, coverage 98.18% of
+lines and 96.91% of branches, IR drop 0.071% on VDD and 0.068% on VSS, DRC and LVS clean. The
+workload draws 75.55 mW (clock 24.95, sequential 37.85, combinational 11.97, macros 0.78 mW,
+leakage 0.049 mW), as release 3.1 to the hundredth of a milliwatt; a workload takes 23,471 nJ.
+The rows ``whakatane_ldl_3_2`` went into ``runs/signoff.csv``. RELEASE32
+
+The project's checks of the same run all passed:
+
+=================================  ============================================================
+Check                              Result
+=================================  ============================================================
+floorplan and scan                 27 of 27, 62.94%, 321 spare flops off the chains
+layout                             router DRC 0 (the metal stage's report), final DRC 0,
+                                   router's extracted setup +0.477 ns, hold +0.113 ns
+four-state                         348 samples, on the copy's RTL
+scan shift at 25 MHz               all 16 chains
+correlation                        1.85% average error on 2,000 endpoints (limit 5%)
+stage margins                      all held, routed +0.339 ns on sign-off's parasitics (+0.477
+                                   ns router's), 0.473 ns below placement's +0.812 ns
+hand-off views                     every view read back
+view comparison with 3.1           pins the same, same arcs in all four views
+idle power                         6.144 mW (bar 12)
+spare spacing                      14 of 14, largest 288.4 um; at least 18 flops and 74 gates
+                                   within 750 um (3.1: 78 gates)
+=================================  ============================================================
+
+The correlation check's own extraction reads the routed WNS as +0.561 ns, against the router's
++0.477 ns and sign-off's +0.339 ns.
+
+Cell library revisions
+----------------------
+
+``make library-revision`` timed sign-off's parasitics of each layout with sign-off's copy of the
+cell library (0.1.3) and with the kit's (0.1.4), which the flow's stages read (functional mode;
+3.1 from its clean-clone sign-off, 3.2 from the record run above):
+
+=========  ========  ==============  =============  ==============  =============
+Release    Library   Setup, slow     Hold, slow     Setup, fast     Hold, fast
+=========  ========  ==============  =============  ==============  =============
+3.1        0.1.3     +0.339          +0.401         +2.498          +0.117
+3.1        0.1.4     +0.219          +0.358         +2.446          +0.089
+3.2        0.1.3     +0.339          +0.401         +2.498          +0.117
+3.2        0.1.4     +0.219          +0.358         +2.445          +0.089
+=========  ========  ==============  =============  ==============  =============
+
+The 0.1.3 figures equal sign-off's to the picosecond. On 0.1.4 the worst setup path is the same
+(lane 3's FMA tag into the factor sequencer), 0.12 ns slower: every cell type on the worst
+paths is slower, most per arc ``nor2_1`` (+9.8 ps), ``nand2_1`` (+8.4 ps) and ``inv_1`` (+6.2 ps).
+Fast hold falls to +0.089 ns, below the flow's own 0.10 ns hold margin. Every loaded net was
+annotated (1,848 drivers without loads, the spares' open outputs and unused macro outputs, are
+not). The flow is not changed in this release.
+
+Antenna trial
+-------------
+
+``make antenna-trial`` ran the metal stage once more on a scratch copy of release 3.1 with
+three spare buffer pairs on long nets (``eco/antenna_trial.tcl``), routed without the router's
+own antenna cure. Without that flag the router had mended both violations it met with metal
+bridges ("Inserted 2 jumpers"), and no diode was called, as on release 3.1's trial.
+
+::
+
+   metal routing round 1: 0 router DRC violations, 1 antenna violations
+   METAL spare_c08_r08_diode_0 joins net16400_metal_0 for the antenna rule at spare_c08_r08_buf_0/A
+   metal routing round 2: 0 router DRC violations, 0 antenna violations
+   FAIL  antenna      0 of 1 items passed        (the layout before the diode)
+           fail nets: 1 nets break an antenna rule: net16400_metal_0 on Metal5 at
+           spare_c08_r08_buf_0/A (ratio 219.34, at most 200.00)
+   PASS  antenna      1 of 1 items passed        (the final layout)
+   PASS  frozen       7 of 7 items passed        (0 cells added, 22 nets rerouted)
+
+The gate end of the net had 229 um of Metal5 whose driver joined only through TopMetal1. The
+trial is not released, and its routing check was not run.
+
 Not run or open
 ---------------
 

@@ -6,14 +6,15 @@ matrix on a fixed band pattern (order up to 256), factors it as L D L^T in FP32 
 right-hand side folded in, solves for the search direction and returns it with a pivot report.
 Packets arrive and leave on two 64-bit AXI4-Stream ports on `fabric_clk` (100 MHz), and the
 arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It is one flat block on IHP SG13G2 with four update
-lanes and 14 SRAMs.
+lanes and 14 SRAMs. The current release is 3.2, in which `status_step_done` is a level.
 
 ![Placed layout](doc/layout.png)
 
 The picture is release 3.0's placed design before the clock tree (layout of commit 0e5ef89):
 SRAMs in blue, the northeast keep-out in dark blue, every pin on the south edge. Release 3.1
 keeps that placement and adds 107 spare modules and six buffers in sites that fillers held
-(green below, final layout of commit 3318fd5, `make SPARES=1 runs/spares_3_1.png`).
+(green below, final layout of commit 3318fd5, `make SPARES=1 runs/spares_3_1.png`). Release 3.2
+changes only wires and vias of that layout, so both pictures stand for it too.
 
 ![Release 3.1 with its added cells](runs/spares_3_1.png)
 
@@ -21,6 +22,7 @@ keeps that placement and adds 107 spare modules and six buffers in sites that fi
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
+| 3.2 | mainline (`make LEVEL=1 gds`): 3.1's sources with `eco/step_done_level.patch` on a copy, flow of 1d16a4d, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | VERDICT32 | FIGURES32 |
 | 3.1 | mainline (`make SPARES=1 gds`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
 | 3.0 | plain build (`make gds`, `make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
 | 2.0 | eec0d44 (`make release-2.0`), RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
@@ -29,10 +31,12 @@ keeps that placement and adds 107 spare modules and six buffers in sites that fi
 
 ### Sources of each release
 
-The mainline is release 3.1: a plain build (`make gds`, into `build/pnr`) is release 3.0 and
+The mainline's sources are those of release 3.1, and release 3.2 is built from them with its
+change patch (`make LEVEL=1 gds`, into `build/level`): the patch goes onto a copy of the sources,
+and the metal-only stage works on release 3.1's final database. A plain build (`make gds`, into `build/pnr`) is release 3.0 and
 writes its signed final DEF byte for byte (`make release-3.0` checks it; a clean clone of
 3318fd5 did too), and `make SPARES=1 gds` adds release 3.1's ECO stages on that database in
-`build/spare`. Release 2.0 is rebuilt from the tree of commit eec0d44 (`make release-2.0`). The
+`build/spare` (`make release-3.1` checks its DEF, 4570ea09...). Release 2.0 is rebuilt from the tree of commit eec0d44 (`make release-2.0`). The
 mainline holds the function of release 1.1. Releases 1.0 and 1.1 are
 rebuilt from the whole tree of commit 90cf855, the last before the mainline took that function:
 `make release-1.0` writes that tree into `build/released` and runs its `make gds` there, and
@@ -43,6 +47,42 @@ commit, as a clone without its whole history does. At commit 280ae73 both target
 signed final DEFs byte for byte (run `released_rebuild`). `make release-signoff` runs both releases'
 sign-off and own checks in that tree. Their configurations (`signoff/whakatane_ldl.toml` and
 `signoff/whakatane_ldl_1_1.toml`) are in that tree, and their rows stay in `runs/signoff.csv`.
+
+### Release 3.2
+
+Release 3.2 holds `status_step_done` as a level instead of a one-cycle pulse: it rises one core
+cycle after the last RESULT beat is written into the output FIFO, falls where `status_busy`
+rises for the next packet, and is cleared by a core reset and by the abort of a fabric reset,
+which wins over the rise (interface specification, Status outputs and Resets; plan, Step done
+as a level). It is an ECO in the requirements' sense: the mainline's RTL, bench and scripts stay
+those of release 3.1, so `make release-3.0` and `make release-3.1` still rebuild both signed
+DEFs, and the change to RTL, specification and bench is `eco/step_done_level.patch`, which make
+applies to a copy in `build/level/src`. The layout is a metal-only ECO on release 3.1's final
+database (`eco/step_done_level.tcl`, `make LEVEL=1 gds`), against
+`signoff/whakatane_ldl_3_2.toml`.
+
+- Change: the status register's data input is NOR(abort, NOR(set, NOR(NOT Q, clear))), one
+  spare inverter and three spare NOR2s from three modules, each keeping another of its kind.
+  Set is the register's old data net, clear the data net of the `status_busy` register, and
+  abort an inverted copy of the fabric-state synchronizer's output. The synchronizer's output
+  net (`u_link_sync.q`) is found by its name, which serves this layout only; the equivalence
+  proof covers it. Every other net is found from the status ports.
+- Layout: 0 cells added, removed, moved or resized, base layers, placement and clock tree kept;
+  the stage routed 12 nets (4 new, 4 that gained a load, 4 tie nets) with no router DRC or
+  antenna violation, and sign-off counts 15 nets rerouted (goal 24; the router nudged three
+  neighbours by at most 2.5 um). The spares left keep every spare type within 288.4 um of every
+  logic cell (limit 300), checked before routing and again on the final layout.
+- Timing on sign-off's parasitics (`--only timing` on the working build): setup +0.339 ns and
+  hold +0.117 ns at 7.14 ns, as release 3.1. The status register's data pin went from 1.691 to
+  2.026 ns of setup slack and the `status_step_done` port from 1.86 to 1.81 ns against its 3.5 ns
+  budget (router's extraction); its clock-to-output arc grows by 0.055 ns at slow.
+- Bench on the copy: the status monitor checks the level in all twelve runs, and the reset runs
+  gain resets after a complete RESULT with the phase swept over the last write, the rise and the
+  abort. The shortest high time with a waiting packet measured 71.4 ns (10 core cycles) against
+  the specification's 68.6 ns. Release 3.1's RTL fails the new bench in every run with a
+  RESULT, and each hand mutant of the changed line fails it (`runs/release_3_2.rst`).
+
+RESULTS32
 
 ### Release 3.1
 
@@ -75,14 +115,12 @@ and limits are 3.0's.
   hold +0.117 ns unchanged; the load's slack went from 2.275 to 2.140 ns on the router's
   extraction. It is not released.
 
-Open for release 3.1: `make signoff` has not run as a whole. Its parts that ran at 3.1:
-release 3.1's `make SPARES=1 signoff-layout SIGNOFF_FLAGS=--record` in a clean clone (build 15
-min, sign-off and own checks 77 min, peak 45.4 GiB of the machine's 47 in use; the own checks
-then stopped on the spares' open pins in the stage-margin record, the hand-off read-back and,
-after those, idle power, each fixed and passed on the working build of the same DEF), and its
-`--release` sign-off. Release 3.0's, 2.0's, 1.0's and 1.1's sign-offs were not run again in this
-release. Release 1.0's mutation `tool:` row was not tried again. Release 3.0 keeps its stage-margin
-miss on sign-off's parasitics (`stage_margins_3_0` in `signoff/pending`).
+Open for release 3.1: its whole sign-off (`make release-3.1-signoff`) last ran at release 3.1,
+in a clean clone with `--record` (build 15 min, sign-off and own checks 77 min, peak 45.4 GiB of
+the machine's 47 in use; three own checks then stopped on the spares' open pins and passed after
+their fixes on the working build of the same DEF), with its `--release` sign-off after it.
+Release 3.0 keeps its stage-margin miss on sign-off's parasitics (`stage_margins_3_0` in
+`signoff/pending`).
 
 ### Release 3.0
 
@@ -193,29 +231,30 @@ Release 1.0 figures come from its release build of 3e1a4bf (`runs/signoff_closur
 release 1.1 figures from its sign-off on the build of bdf4abe (`runs/release_1_1.rst`), and
 release 2.0 figures from its recorded sign-off and the project's checks on the layout of d117515
 (`runs/release_2_0.rst`), release 3.0 figures from its recorded sign-off on the layout of 0e5ef89
-(`runs/release_3_0.rst`) and release 3.1 figures from its recorded sign-off in a clean clone of
-3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), unless the run column
-says otherwise. Releases 3.0 and 3.1 run `core_clk` at 7.14 ns.
+(`runs/release_3_0.rst`), release 3.1 figures from its recorded sign-off in a clean clone of
+3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), and release 3.2 figures
+from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 3f14ddc) and the project's checks of that run (`runs/release_3_2.rst`), unless the run column says otherwise. Releases 3.0 to 3.2
+run `core_clk` at 7.14 ns.
 
-| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Run |
-|---|---|---|---|---|---|---|---|
-| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
-| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | sign-off |
-| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
-| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | sign-off goal, `check_floorplan.py` |
-| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | sign-off frozen and goals |
-| Keep-out, pins south, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
-| No unknown control output after reset | own check | pass | pass | pass | pass | pass | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | `make correlation` |
-| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | sign-off, `make idle-power` |
+| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Run |
+|---|---|---|---|---|---|---| --- |---|
+| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
+| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | sign-off |
+| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
+| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | sign-off goal, `check_floorplan.py` |
+| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | sign-off frozen and goals |
+| Keep-out, pins south, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
+| No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | `four_state.sh` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | `make correlation` |
+| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | sign-off |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -224,36 +263,38 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
 ## Build, test and sign off
 
 - `make ci` is the test command, which `.ci/run` calls. It runs three jobs side by side: the
-  layout, the sign-off checks `lock,design,bench,mutants,coverage` (on four jobs), and the model
-  tests, the unit benches of the FP32 units, FIFOs and SRAM wrappers with their clock enables,
-  the four-state check and the bench at `LANES` 8 and 9. The layout job synthesizes, places
-  release 3.0 and runs the floorplan and scan check and `signoff run --early` on it, builds
-  release 3.0 to its final database (its DEF is checked against the signed hash), then release
-  3.1's ECO stages, fill and GDS, and on 3.1 the layout check, the equivalence of the routed
-  netlist with the RTL, the hand-off views with their read-back, the scan shift, the floorplan
-  and scan check with the spares and the spare spacing. CI of commit 18ec6eb in a clean clone, with an empty HOME,
-  passed in 1,243 s (20.7 min); it builds release 3.1 and runs the checks on it, with release 3.0
-  built only to its final database, whose DEF matched the signed hash.
-- `make gds` builds release 3.0's layout, stage by stage into `build/pnr`, and `make SPARES=1
-  gds` release 3.1 in `build/spare` on top of it. From a clean clone both took 15 minutes on
-  this machine (synthesis, 3.0's stages, the two ECO stages, and the GDS merge and fill). A
-  stage is redone when its inputs' content changes. `doc/flow.rst` describes the stages, the
-  spare and metal-only stages, and what a next block supplies.
-- `make release-3.0`, `make release-2.0`, `make release-1.0` and `make release-1.1` rebuild the
-  earlier releases and check their final DEFs byte for byte.
-- `make metal-eco-trial` runs the metal-only ECO stage on release 3.1 with the trial change in
-  `eco/metal_trial.tcl`, in `build/metal`, and its sign-off checks (`frozen,timing,routing,
-  antenna`). It is outside CI and not released.
-- `make signoff` signs every release off, one after the other: release 3.1 (`make SPARES=1
-  signoff-layout`: the whole sign-off and the project's checks of floorplan and scan, layout,
-  four-state, scan shift, correlation and stage margins, hand-off views, view comparison with
-  release 3.0, idle power and spare spacing), then release 3.0 (`make release-3.0-signoff`),
-  2.0, 1.0 and 1.1 in their trees. `SIGNOFF_FLAGS` passes `--record` or `--release`, which the
-  command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job count. Each whole
-  sign-off takes about an hour on six jobs and up to 44 GB, so it runs with the machine to
-  itself. It has not run as a whole from one clean clone, since the five
-sign-offs take more than a session; the parts that ran at release 3.1 are listed under Release
-3.1.
+  layout; release 3.2's sign-off checks `lock,design,bench,mutants,coverage` on the patched copy
+  (four jobs); and the model tests, the unit benches of the FP32 units, FIFOs and SRAM wrappers
+  with their clock enables, the four-state check, the bench at `LANES` 8 and 9 and the mainline's
+  `lock,design,bench` on release 3.0's configuration. The layout job synthesizes, places release
+  3.0 and runs the floorplan and scan check and `signoff run --early` on it, builds releases 3.0
+  and 3.1 to their final databases and checks both DEFs against the signed hashes, then runs
+  release 3.2's metal-only stage, fill and GDS, and on 3.2 the layout check, the equivalence of
+  the routed netlist with the copy's RTL, the hand-off views with their read-back, the scan
+  shift, the floorplan and scan check and the spare spacing. CITIME32
+- `make gds` builds release 3.0's layout, stage by stage into `build/pnr`, `make SPARES=1 gds`
+  release 3.1 in `build/spare` on top of it, and `make LEVEL=1 gds` release 3.2 in `build/level`
+  on top of that. A stage, the GDS merge and the fill are redone when their inputs' content
+  changes. `doc/flow.rst` describes the stages, the spare and metal-only stages, and what a next
+  block supplies.
+- `make release-3.1`, `make release-3.0`, `make release-2.0`, `make release-1.0` and `make
+  release-1.1` rebuild the earlier releases and check their final DEFs byte for byte.
+- `make metal-eco-trial` (release 3.1's buffer pair) and `make antenna-trial` (a spare diode on
+  a net that breaks the antenna rule) run the metal-only stage on scratch copies with their
+  sign-off checks. They are outside CI and not released.
+- `make library-revision` times a layout's sign-off parasitics with the kit's cell library and
+  with sign-off's copy, after a sign-off run of that layout.
+- `make signoff` signs the current release, 3.2 (`make LEVEL=1 signoff-layout`): it builds every
+  level from a clean checkout to release 3.2's GDS, runs the whole sign-off and then the
+  project's checks of floorplan and scan, layout, four-state, scan shift, correlation and stage
+  margins, hand-off views, view comparison with release 3.1, idle power and spare spacing.
+  `SIGNOFF_FLAGS` passes `--record` or `--release`, which the command takes only in separate
+  runs, and `SIGNOFF_JOBS` (6) the job count. A whole sign-off takes about an hour on six jobs and
+  up to 46 GB, so it runs with the machine to itself. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 3f14ddc: 6,838 s (114 min) from an empty build folder through the build of every level, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 46,229 MiB of the machine's memory in use.
+- The earlier releases' sign-offs are targets of their own, each with the date of its last whole
+  run: `make release-3.1-signoff` (2026-12-24), `make release-3.0-signoff` (2026-12-24), and `make
+  release-signoff` for release 2.0 (2026-12-24) and releases 1.0 and 1.1 (2026-12-23) in their
+  trees. `make release-signoff-all` runs all of them after release 3.2's.
 - `make ir-drop` runs OpenROAD's own static drop analysis with the workload's activity of the
   last sign-off run (`runs/ir_analysis.rst`).
 
@@ -287,93 +328,99 @@ TopMetal2 grid behind the IR figure, the keep-out and the port timing.
 | `flow/` | technology set-up generator and the reusable layout stages (floorplan, grid, placement with scan, clock tree, routing, timing ECO, functional ECO, spare cells, load splits, metal-only ECO, final, netlist, layout check, hand-off views, IR drop, GDS merge and fill, pictures) |
 | `flow/block/` | this block's own layout files: settings, floorplan, power grid, band reports, spare module, release 3.1's load splits |
 | `tools/` | everything that names the team's tools: make include, synthesis script, router hook, log excerpts |
-| `eco/` | release 1.1's change: the patch of RTL, model, tests and cases (in the mainline from release 2.0), and the netlist change on the routed database; the metal-only trial change on release 3.1 |
-| `signoff/` | sign-off configurations of releases 3.1, 3.0 and 2.0 and of the metal-only trial, the locked limits and the pending list (those of 1.0 and 1.1 are in their tree) |
-| `doc/` | interface specification, plan, design review, integration notes, layout flow, spare map (generated by `make SPARES=1 spare-map`) |
+| `eco/` | release 3.2's change: the patch of RTL, interface specification and bench, and the metal-only change on release 3.1's routed database; release 1.1's change (in the mainline from release 2.0); the metal-only and antenna trial changes |
+| `signoff/` | sign-off configurations of releases 3.2, 3.1, 3.0 and 2.0 and of the two trials, the locked limits and the pending list (those of 1.0 and 1.1 are in their tree) |
+| `doc/` | interface specification (release 3.2's version is in the patch), plan, design review, integration notes, layout flow, spare map (generated from release 3.2 by `make LEVEL=1 spare-map`) |
 | `runs/` | run table and records |
-| `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, supply feed points, lane-count bench, released tree, ECO net comparison, picture shrink |
+| `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, cell library revisions, supply feed points, lane-count bench, released tree, ECO copy and net comparison, spare spacing and map, picture shrink |
 
 The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Known weaknesses and items not run
 
-- The kit's extra DRC rules have not run on the whole filled GDS. Sign-off leaves them out as a
-  release of this size does (`runs/ir_drc.rst`).
-- The density rules are left to the chip. The last run with them (`signoff_lead`) passed every
-  rule of Activ and Metal1 to TopMetal1 with the block's own fill.
+Each entry names the release on which it was measured or seen.
+
+- Every release's sign-off (1.0 to 3.2) leaves out the kit's extra DRC rules on the whole filled
+  GDS, as a release of this size does (`runs/ir_drc.rst`).
+- The density rules are left to the chip. The last run with them (release 1.0, run
+  `signoff_lead`) passed every rule of Activ and Metal1 to TopMetal1 with the block's own fill.
 - Timing is extracted from the database, which holds no fill, so the coupling of fill to signal
-  wires is not in the slack figures or the SPEF.
-- The IR figure rests on an assumed chip grid (one TopMetal2 pair every 200 um). The router's
-  own drop analysis reads 2.4 times sign-off's figure on the same inputs, not yet explained
-  (`runs/ir_analysis.rst`).
-- The hand-off views carry nominal RC and no OCV. Neither mode's view has an arc on `scan_en`.
-- The ECO stage has repaired only a scratch case (`runs/eco.rst`). The signed layout needed no
-  repair.
-- The correlation check's own extraction reads +0.881 ns where the router's reads +0.787 ns on
-  the same layout; the 0.094 ns gap is not explained (`runs/correlation.rst`).
+  wires is not in the slack figures or the SPEF (every release).
+- The IR figure rests on an assumed chip grid (one TopMetal2 pair every 200 um). On release 1.0
+  the router's own drop analysis read 2.4 times sign-off's figure on the same inputs, not yet
+  explained (`runs/ir_analysis.rst`).
+- The hand-off views carry nominal RC and no OCV, and neither mode's view has an arc on
+  `scan_en` (release 3.2's views, as every release's).
+- The timing ECO stage has repaired only a scratch case (`runs/eco.rst`). On releases 3.0 and 3.1
+  it found no violation and saved the database unchanged; release 3.2 has no such stage.
+- The correlation check's own extraction reads the routed layout above the router's extraction:
+  on release 3.2 its WNS is +0.561 ns against the router's +0.477 ns, 0.084 ns apart (release 1.0: 0.094 ns). The gap is not explained (`runs/correlation.rst`).
 - The equivalence check ends a real datapath fault as "no answer" (exit 2), with no trace
-  (`runs/equivalence_final.rst`).
-- A core reset within two `core_clk` cycles after a RESULT's last beat enters the output FIFO
-  removes that RESULT's `status_step_done` pulse (interface specification, Resets). No bench
-  run hits that window.
+  (seen on release 1.0, `runs/equivalence_final.rst`).
+- Releases 1.0 to 3.1: a core reset within two `core_clk` cycles after a RESULT's last beat
+  enters the output FIFO removes that RESULT's `status_step_done` pulse, and no bench run of
+  those releases hits that window. Release 3.2's bench sweeps it.
+- Release 3.2: a fabric reset asserted in the core cycle before a RESULT's last write still
+  raises `status_step_done` for one cycle, since the core sees the reset only through its
+  synchronizer, although the RESULT is flushed. The specification states it, and the bench's
+  sweep meets it.
+- Release 3.2's bench measures the minimum high time only in the runs where the host offers its
+  next packet early (workload, back-pressure, packet during step, the reset runs); the six runs
+  that send one packet at a time never wait. Its exact-edge checks assume that no synchronizer
+  goes metastable, and its sweep uses one RESULT length and one read phase in each run. Its twelve
+  runs take 58 s in all on sign-off's simulator, over the 40 s above which the command notes that
+  gate-level simulation and mutants slow down.
+- Release 3.2 finds the fabric-state synchronizer's output by its net name (`u_link_sync.q`),
+  which serves this layout only; the equivalence proof covers the choice. Release 1.1's change
+  script likewise finds the state decode of RESULT_REPORT_B by its net name (`_002233_`).
 - Synthesis at `LANES` 9 was not run (the bench runs at 8 and 9).
-- Release 1.1's bench shows the back-substitution flag from lanes 0 to 3 only, so at `LANES`
-  above 4 the lanes from 4 up never raise it in a test. Each overflow in those steps is the last
-  update of its x-accumulator.
-- The change script finds the state decode of RESULT_REPORT_B by its net name in the released
-  netlist (`_002233_`), so it serves this layout only. The equivalence proof covers its
-  function.
+- Releases 1.1 to 3.2: the bench shows the back-substitution flag from lanes 0 to 3 only, so at
+  `LANES` above 4 the lanes from 4 up never raise it in a test. Each overflow in those steps is
+  the last update of its x-accumulator.
 - Release 1.1 reroutes 199 nets by sign-off's count against its goal of at most 200, since the
-  router also rips up neighbours of the 86 nets the change touches. A larger change would need
-  its own goal.
-- Release 1.1 was signed off on the working build, not in a clean clone. CI's clean clone built
-  the same layout byte for byte.
-- The project's power engine reads 1.4% above sign-off's on release 1.1's layout, all of it in
-  switching power, not yet explained (`runs/power_1_1.rst`).
-- Release 2.0 was not sized down for power and its clock tree was built with the settings of
-  release 1.0. The gates widen the spread of clock arrivals to 0.67 ns (0.32 ns before); the
-  port skew that the specification bounds stays at 0.17 ns.
-- Three mutation survivors of release 2.0 sit in the unit gates' enable (13, 106 and 109). Each
-  is argued to change only power or nothing, and the command's proofs of them did not decide
-  (`runs/mutants_2_0.rst`). Release 2.0's mutation check passed only after commit 747be51
-  rewrote the FIFO words, a change made with the prover's note in view; the count moved by three
-  proofs of equivalence (0, 18, 102) and two mutants set aside by the command's rule (15, 94),
-  one in each draw, with no new test.
-- The parser's wake flag sees a beat two core edges after it enters the input FIFO, through the
-  pointer synchronizer, and never sees the skid register. The enable's register and the parser
-  cannot act earlier, so no beat is lost, but the unit bench checks wake only from the cycle
-  the beat is visible on the core side.
-- The formatter's busy flag stays high for the whole of a RESULT wait, and the pivot unit's idle
-  flag leaves out its clear input, which the block's assertion covers instead. Neither costs
-  anything while all units share one enable.
-- The unit benches of the new clock enables see values, not clock activity, so a gate stuck
-  open on an inner pipeline stage or an SRAM read register passes them.
-- The idle bench prints BENCH FAIL after BENCH PASS when built with Verilator; the simulator that
-  the idle check uses runs it cleanly.
-- The stream FIFOs' read-side registers stay ungated, since they are the destinations of the
-  qualified crossing of the FIFO words.
-- Release 2.0 was signed off on the working build. CI in a clean clone of a717ac1 built the
-  same final DEF (ade0a431...) and passed, but not in one piece: its first run was paused while
-  the release sign-off needed the memory and its final stage was then ended by the
-  out-of-memory killer, and a second `.ci/run` in the same clone continued from the saved
-  stages. An uninterrupted CI run of release 2.0's final commit (eec0d44) in a clean clone,
-  with an empty HOME and nothing else running, then passed in 1,731 s (28.9 min) and built the
-  signed final DEF byte for byte.
-- Release 1.0's mutation row was not tried again at sign-off 1.6d; it stays as it was.
-- The flow's technology set-up reads the kit's cell library (revision 0.1.4) and sign-off the
-  platform's copy (0.1.3). On release 3.0's worst path that was most of the router's 0.27 ns gap
-  to sign-off. The stage-margin record times sign-off's parasitics with sign-off's copy; the
-  flow stages still repair against the kit's, and a next layout should read sign-off's.
+  router also rips up neighbours of the 86 nets the change touches, and it was signed off on the
+  working build (CI's clean clone built the same layout byte for byte).
+- On release 1.1 the project's power engine read 1.4% above sign-off's, all of it in switching
+  power, not yet explained (`runs/power_1_1.rst`).
+- Releases 2.0 to 3.2 were not sized down for power, and their clock trees were built with the
+  settings of release 1.0. On release 2.0 the gates widened the spread of clock arrivals to 0.67
+  ns (0.32 ns before); the port skew that the specification bounds stayed at 0.17 ns.
+- Mutation survivors in the unit gates' enable (13, 106 and 109 of release 2.0; 13 again in
+  release 3.2's draw) are argued to change only power or nothing, and the command's proofs of
+  them did not decide (`runs/mutants_2_0.rst`). Release 2.0's mutation check passed only after
+  commit 747be51 rewrote the FIFO words, a change made with the prover's note in view; the count
+  moved by three proofs of equivalence (0, 18, 102) and two mutants set aside by the command's
+  rule (15, 94), one in each draw, with no new test.
+- RTL of releases 2.0 to 3.2: the parser's wake flag sees a beat two core edges after it enters
+  the input FIFO and never sees the skid register (no beat is lost, but the unit bench checks wake
+  only from the cycle the beat is visible on the core side); the formatter's busy flag stays
+  high for the whole of a RESULT wait, and the pivot unit's idle flag leaves out its clear input,
+  which the block's assertion covers instead; the stream FIFOs' read-side registers stay ungated,
+  since they are the destinations of the qualified crossing of the FIFO words.
+- The unit benches of the clock enables (release 2.0 on) see values, not clock activity, so a gate
+  stuck open on an inner pipeline stage or an SRAM read register passes them. The idle bench
+  prints BENCH FAIL after BENCH PASS when built with Verilator; the simulator that the idle check
+  uses runs it cleanly.
+- Release 2.0 was signed off on the working build. An uninterrupted CI run of its final commit
+  (eec0d44) in a clean clone passed in 1,731 s and built the signed final DEF byte for byte.
+- Release 1.0's mutation row (`tool:` in `signoff/pending`): tried again at release 3.2 (sign-off 1.6d, `--only mutants` in the released tree): 25 of 30 again, and the command's proofs of the five survivors again ended with empty logs under its 20 s CPU limit. The row stays.
+- The flow's stages read the kit's cell library (revision 0.1.4) and sign-off the platform's
+  copy (0.1.3). Timed on sign-off's parasitics with both (`make library-revision`), release 3.1
+  reads setup +0.339 ns and fast hold +0.117 ns with 0.1.3 and +0.219 ns and +0.089 ns with
+  0.1.4; release 3.2 reads setup and hold +0.339/+0.401 ns at slow and +2.498/+0.117 ns at fast with 0.1.3, and +0.219/+0.358 and +2.445/+0.089 ns with 0.1.4. The 0.1.4 hold figure lies below the flow's own 0.10 ns hold margin. The flow is
+  unchanged in release 3.2; a next full layout should read the library that sign-off reads.
 - Release 3.0's layout misses the stage-margin target on sign-off's parasitics (drop 0.786 ns
   against 0.60), listed in `signoff/pending` as `stage_margins_3_0`; release 3.1 mends it on the
   same placement.
-- The ECO stages' detailed routing still moves neighbours: on release 3.1 about 820 nets that no
-  stage changed differ in length from release 3.0, and a lane-3 path lost 0.13 ns on the
-  router's extraction that way. Sign-off's figures include it.
-- Most spare flops hang behind the clock gate of the registers around them (309 of 321; the map
-  names each gate). A fix that needs another clock moves the flop's CLK to a leaf with room.
-- The metal-only trial needed no diode, so connecting a spare diode for the antenna rule has not
-  been exercised on a real violation.
-- The GDS merge and fill rules in the Makefile follow file dates, not content, so a fresh
-  clone merges the GDS again (6 minutes) although the DEF is unchanged.
+- The ECO stages' detailed routing moves neighbours: on release 3.1 about 820 nets that no stage
+  changed differ in length from release 3.0, and a lane-3 path lost 0.13 ns on the router's
+  extraction that way. On release 3.2 the metal-only stage moved three neighbours by at most
+  2.5 um. Sign-off's figures include both.
+- Releases 3.1 and 3.2: most spare flops hang behind the clock gate of the registers around them
+  (309 of 321; the map names each gate). A fix that needs another clock moves the flop's CLK to
+  a leaf with room.
+- The router mends an antenna violation of a metal-only change with its own metal bridges before
+  the stage can join a spare diode, as it did on release 3.1's trial. The spare-diode path has run
+  only on a scratch copy with that cure turned off (`make antenna-trial`), where sign-off's
+  antenna check failed without the diode and passed with it.
 - No locked limit was found to misstate the requirements.
