@@ -507,3 +507,9 @@ arcs in every view. The chip takes anew:
 * Timing views. Only the status outputs' clock-to-output arcs move: ``status_step_done`` by up
   to +0.055 ns at slow and +0.022 ns at fast, since its register's output gains a branch to the
   new gates, and ``status_busy`` by -0.002 ns. Every other arc stays within 0.001 ns.
+* Supply current and IR drop. As release 3.1: 75.55 mW on the workload at 140 MHz at the typical
+  corner, idle 6.14 mW by the project's bench, and 0.071% on VDD and 0.068% on VSS with the same
+  assumed chip grid and landings (sign-off record ``whakatane_ldl_3_2``).
+* Netlist, SPEF and LEF. The netlist holds the four used spares on the change's nets, and the
+  SPEF the 15 rerouted nets. The LEF is unchanged. The spare map (``doc/spare_map.tsv``) is
+  regenerated from release 3.2 and no longer lists the used spares.
