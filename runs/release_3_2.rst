@@ -188,7 +188,16 @@ The goals held: cells added, removed, moved and resized 0, nets rerouted 15 (at 
 lines and 96.91% of branches, IR drop 0.071% on VDD and 0.068% on VSS, DRC and LVS clean. The
 workload draws 75.55 mW (clock 24.95, sequential 37.85, combinational 11.97, macros 0.78 mW,
 leakage 0.049 mW), as release 3.1 to the hundredth of a milliwatt; a workload takes 23,471 nJ.
-The rows ``whakatane_ldl_3_2`` went into ``runs/signoff.csv``. RELEASE32
+The rows ``whakatane_ldl_3_2`` went into ``runs/signoff.csv``. ``signoff run signoff/whakatane_ldl_3_2.toml --release -j 6`` on the working build of e0ee224,
+with the same final DEF, then passed every check and the record:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whakatane_ldl_3_2: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 4,435 s with at most 43,204 MiB in use. Between 3f14ddc and e0ee224 the patch changed
+only the specification's core-reset paragraph and the bench notes, not the RTL or the bench.
 
 The project's checks of the same run all passed:
 
@@ -258,7 +267,27 @@ bridges ("Inserted 2 jumpers"), and no diode was called, as on release 3.1's tri
 The gate end of the net had 229 um of Metal5 whose driver joined only through TopMetal1. The
 trial is not released, and its routing check was not run.
 
+CI
+--
+
+``.ci/run`` in a clean clone of e0ee224 with an empty HOME passed in 1,276 s (21.3 min): the
+layout job built releases 3.0 and 3.1 to DEFs equal to the signed ones, then release 3.2, whose
+routed netlist the equivalence checker proved equal to the copy's RTL; the function job's
+mutation check caught 26 of 30 and 15 of 20 on the copy.
+
 Not run or open
 ---------------
 
-OPEN32
+- Release 1.0's mutation row stays a ``tool:`` row. ``--only mutants`` in the released tree
+  at sign-off 1.6d caught 25 of 30 again, and the proofs of the five survivors again ended with
+  empty logs under the command's 20 s CPU limit.
+- The flow's stages still repair against the kit's cell library 0.1.4, which reads the worst
+  setup 0.12 ns and fast hold 0.03 ns lower than sign-off's 0.1.3 (table above).
+- Neither sign-off draw holds a mutant of the changed line; the seven hand mutants stand for it.
+- The bench accepts either outcome for a core reset in the cycle before the last write, its
+  exact-edge checks assume no metastable synchronizer, and its twelve runs take 58 s in all.
+- A fabric reset asserted in the core cycle before the last write still raises the level for
+  one cycle for a RESULT that is flushed (specification, Fabric reset alone).
+- The spare-diode path ran only on a scratch copy with the router's own antenna cure turned off,
+  and that trial's routing check was not run.
+- The whole sign-offs of releases 3.1, 3.0, 2.0, 1.0 and 1.1 were not run again in this release.

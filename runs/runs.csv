@@ -41,6 +41,7 @@ release_3_1,3318fd5 (flow) a2d22a3 (configuration),sign-off,4,145474,,0.339,0.00
 metal_trial_3_1,b5dbfd9,sign-off frozen timing routing antenna,4,145474,,0.339,0.000,0.117,,0,"spare buffer pair on net14476 from spares alone: 5 nets rerouted, 0 cells added or moved, base layers kept; load slack 2.275 to 2.140 ns (router); not released"
 ci_3_1,18ec6eb,CI in a clean clone,4,145474,,,,,,0,"make ci with three jobs side by side: passed in 1,243 s (20.7 min), release 3.1 built and checked, release 3.0's DEF matched its hash"
 metal_3_2,1d16a4d,metal-only ECO on 3.1 (router's extraction),4,145747,,0.477,0.000,0.113,,0,"status_step_done as a level from four spares (3 NOR2, 1 inverter); 12 nets routed in one round, no antenna violation; spacing of the spares left 14 of 14 before routing; data pin slack 1.691 to 2.026 ns"
-release_3_2,3f14ddc (record) RELEASECOMMIT32 (release),sign-off,4,145747,,0.339,0.000,0.117,,0,"make signoff --record in a clean clone: SIGNOFF PASS 30, 6,838 s, peak 46,229 MiB; frozen against 3.1: 0 added, moved, removed or resized, 15 nets rerouted (goal 24); RELEASESUM32 (runs/release_3_2.rst)"
+release_3_2,3f14ddc (record) e0ee224 (release),sign-off,4,145747,,0.339,0.000,0.117,,0,"make signoff --record in a clean clone: SIGNOFF PASS 30, 6,838 s, peak 46,229 MiB; frozen against 3.1: 0 added, moved, removed or resized, 15 nets rerouted (goal 24); --release -j 6: SIGNOFF PASS 31, record 18 of 18, 4,435 s; 75.55 mW, IR 0.071%, mutants 26 of 30 (runs/release_3_2.rst)"
 antenna_trial_3_2,8c05ead,sign-off antenna frozen,4,145474,,0.477,0.000,0.113,,0,"three spare buffer pairs routed without the router's antenna cure: net16400_metal_0 at ratio 219.34 on Metal5 fails sign-off's antenna check; a spare diode joined, then it passes; not released"
 library_revision,cdb34d6,sign-off parasitics,4,,,0.219,,0.089,,,"kit library 0.1.4 on sign-off's parasitics of 3.1 and 3.2: setup +0.219 ns, fast hold +0.089 ns (0.1.3: +0.339 and +0.117, as sign-off)"
+ci_3_2,e0ee224,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,276 s (21.3 min); releases 3.0 and 3.1 matched their DEF hashes, release 3.2 built and checked, equivalence of the copy proved, mutants 26 of 30"

@@ -22,7 +22,7 @@ changes only wires and vias of that layout, so both pictures stand for it too.
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 3.2 | mainline (`make LEVEL=1 gds`): 3.1's sources with `eco/step_done_level.patch` on a copy, flow of 1d16a4d, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | VERDICT32 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
+| 3.2 | mainline (`make LEVEL=1 gds`): 3.1's sources with `eco/step_done_level.patch` on a copy, flow of 1d16a4d, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | mainline (`make SPARES=1 gds`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
 | 3.0 | plain build (`make gds`, `make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
 | 2.0 | eec0d44 (`make release-2.0`), RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
@@ -88,7 +88,7 @@ database (`eco/step_done_level.tcl`, `make LEVEL=1 gds`), against
   the project's checks passed: floorplan and scan 27 of 27, layout, four-state, scan shift of
   16 chains, correlation 1.85%, stage margins held on both extractions, hand-off views, view
   comparison with release 3.1 (same pins and arcs), idle power 6.14 mW and spare spacing 14 of
-  14. RELEASELINE32
+  14. `signoff run signoff/whakatane_ldl_3_2.toml --release -j 6` on the working build of e0ee224 (the same final DEF; the patch differs from 3f14ddc only in specification and bench notes) then gave SIGNOFF PASS with 31 checks and the record 18 of 18 (4,435 s, at most 43,204 MiB in use). Release 3.2 is **signed off**.
 - Cell library: sign-off's parasitics of 3.1 and 3.2 timed with the kit's library 0.1.4, which
   the flow reads, give setup +0.219 ns and fast hold +0.089 ns against +0.339 and +0.117 ns with
   sign-off's 0.1.3 (`make library-revision`; Known weaknesses).
@@ -287,7 +287,8 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   and 3.1 to their final databases and checks both DEFs against the signed hashes, then runs
   release 3.2's metal-only stage, fill and GDS, and on 3.2 the layout check, the equivalence of
   the routed netlist with the copy's RTL, the hand-off views with their read-back, the scan
-  shift, the floorplan and scan check and the spare spacing. CITIME32
+  shift, the floorplan and scan check and the spare spacing. CI of commit e0ee224 in a clean clone, with an empty HOME and nothing else
+  running, passed in 1,276 s (21.3 min); both earlier DEFs matched their hashes.
 - `make gds` builds release 3.0's layout, stage by stage into `build/pnr`, `make SPARES=1 gds`
   release 3.1 in `build/spare` on top of it, and `make LEVEL=1 gds` release 3.2 in `build/level`
   on top of that. A stage, the GDS merge and the fill are redone when their inputs' content
