@@ -8,26 +8,11 @@ DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 export CORE_PERIOD_NS := $(shell $(PYTHON) scripts/core_period.py $(DESIGN))
 
-# The mainline's sources are those of release 3.1: release 3.0's layout, which a plain build
-# makes in build/pnr, with spare cells and a setup-margin fix added by an ECO on its routed
-# database. SPARES=1 builds release 3.1 in build/spare from release 3.0's final database (section
-# RELEASE 3.1). LEVEL=1 builds release 3.2 in build/level: the change patch of eco/ applied to a
-# copy of the sources, and a metal-only ECO on release 3.1's final database (section RELEASE 3.2).
-# Releases 1.0, 1.1 and 2.0 are rebuilt from their own trees (sections RELEASES 1.0 AND 1.1, and
-# RELEASE 2.0).
-SPARES ?=
-LEVEL ?=
-ifneq ($(LEVEL),)
-WORK := build/level
-LEVEL_PATCH := eco/step_done_level.patch
-LEVEL_CHANGE := eco/step_done_level.tcl
-else ifneq ($(SPARES),)
-WORK := build/spare
-else
+# The mainline builds release 4.0 in build/pnr: release 3.2's function on the 2:3 outline of the
+# next chip, with the spare modules placed by the flow. Releases 3.0, 3.1 and 3.2 are rebuilt from
+# the tree of their last commit (section RELEASES 3.0 TO 3.2), and releases 1.0, 1.1 and 2.0 from
+# their own trees (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
 WORK := build
-endif
-RELEASE_PNR := build/pnr
-SPARE_PNR := build/spare/pnr
 
 include tools/tools.mk
 
@@ -41,7 +26,7 @@ include tools/tools.mk
 
 TECH_DIR := build/tech
 export TECH_SETUP := $(TECH_DIR)/setup.tcl
-export BLOCK_DIR := flow/block
+export BLOCK_DIR := flow/block_4_0
 BLOCK_SETTINGS := $(BLOCK_DIR)/settings.tcl
 
 tech: $(TECH_SETUP)
@@ -59,14 +44,8 @@ $(TECH_SETUP) $(TECH_DIR)/setup.mk &: $(TECH_DIR)/inputs.stamp
 include $(TECH_DIR)/setup.mk
 
 SYNTH_SDC := constraints/func.sdc
-RELEASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-ifeq ($(LEVEL),)
 SYNTH_DIR ?= build/synth
-RTL_FILES ?= $(RELEASE_RTL_FILES)
-else
-SYNTH_DIR ?= $(WORK)/synth
-RTL_FILES ?= $(addprefix $(WORK)/src/,$(RELEASE_RTL_FILES))
-endif
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(NETLIST)
@@ -112,10 +91,10 @@ eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 
-ifeq ($(SPARES)$(LEVEL),)
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tsv \
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(BLOCK_DIR)/floorplan.tcl \
+	  flow/spare_modules.tcl flow/free_sites.tcl $(BLOCK_DIR)/spares.tcl \
 	  $(BLOCK_SETTINGS) $(TECH_SETUP) @$(TECH_DIR)/kit_files.txt --text '$(LAYOUT_VERSION)' --text 'top $(TOP)'
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.stamp
@@ -147,74 +126,6 @@ $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.stamp
 	$(call RUN_STAGE,route)
 
-else ifeq ($(LEVEL),)
-# RELEASE 3.1
-# The spare stage takes release 3.0's final database, as a plain build makes it, and the margin
-# fix then saves this folder's routed stage, which the routed repair, fill and GDS take as they
-# take release 3.0's
-$(RELEASE_PNR)/6_final.odb $(RELEASE_PNR)/6_final.stamp $(RELEASE_PNR)/final.def $(RELEASE_PNR)/chains.txt \
-  $(RELEASE_PNR)/3_place.def &: FORCE
-	$(MAKE) SPARES= final
-
-$(PNR_DIR)/5_spares.stamp: $(RELEASE_PNR)/6_final.odb FORCE
-	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) flow/stamp.py $@ $(RELEASE_PNR)/6_final.stamp flow/spare_cells.tcl flow/free_sites.tcl \
-	  flow/eco_route.tcl $(BLOCK_DIR)/spares.tcl $(BLOCK_SETTINGS) $(SDC) /opt/signoff/sdc.tcl
-
-$(PNR_DIR)/5_spares.odb $(PNR_DIR)/spares_added.tsv &: $(PNR_DIR)/5_spares.stamp
-	RELEASE_DIR=$(RELEASE_PNR) $(call RUN_STAGE,spare_cells)
-
-$(PNR_DIR)/5_route.stamp: $(PNR_DIR)/5_spares.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_spares.stamp flow/margin_fix.tcl flow/free_sites.tcl \
-	  flow/eco_route.tcl $(BLOCK_DIR)/margin_splits.tcl
-
-$(PNR_DIR)/5_route.odb $(PNR_DIR)/margin_added.tsv &: $(PNR_DIR)/5_route.stamp
-	$(call RUN_STAGE,margin_fix)
-
-$(PNR_DIR)/chains.txt: $(RELEASE_PNR)/chains.txt
-	cp $< $@
-
-# Every cell that the ECO added, for the utilization of the floorplan check
-$(PNR_DIR)/eco_added.tsv: $(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv
-	{ cat $(PNR_DIR)/spares_added.tsv; tail -n +2 $(PNR_DIR)/margin_added.tsv; } > $@
-else
-# RELEASE 3.2
-# The patched sources are copied into $(WORK)/src, which synthesis then takes. The metal-only
-# stage joins spares of release 3.1's final database into the change, routes what it touched
-# and saves the final database, which the netlist, views, fill and GDS take as they take the
-# other releases'. The spares left over are judged against the spacing limit before routing.
-LEVEL_SOURCES := $(LEVEL_PATCH) scripts/eco_copy.py design.json \
-  $(shell find rtl model tb tests doc -type f -not -path '*/__pycache__/*' | sort)
-
-$(WORK)/src.stamp: FORCE
-	@mkdir -p $(WORK)
-	@$(PYTHON) flow/stamp.py $@ $(LEVEL_SOURCES)
-
-$(RTL_FILES) $(WORK)/src/design.json &: $(WORK)/src.stamp
-	$(PYTHON) scripts/eco_copy.py --patch $(LEVEL_PATCH) --out $(WORK)/src
-
-$(SPARE_PNR)/6_final.odb $(SPARE_PNR)/6_final.stamp $(SPARE_PNR)/chains.txt $(SPARE_PNR)/eco_added.tsv &: FORCE
-	$(MAKE) LEVEL= SPARES=1 final $(SPARE_PNR)/chains.txt $(SPARE_PNR)/eco_added.tsv
-
-$(PNR_DIR)/6_final.stamp: $(SPARE_PNR)/6_final.odb FORCE
-	@mkdir -p $(PNR_DIR)
-	@$(PYTHON) flow/stamp.py $@ $(SPARE_PNR)/6_final.stamp flow/metal_eco.tcl flow/eco_route.tcl $(LEVEL_CHANGE) \
-	  scripts/spare_spacing.py scripts/check_floorplan.py $(BLOCK_SETTINGS) $(SDC) /opt/signoff/sdc.tcl
-
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/6_final.stamp
-	RELEASE_DIR=$(SPARE_PNR) ECO_CHANGE=$(LEVEL_CHANGE) \
-	  SPACING_CHECK='$(PYTHON) scripts/spare_spacing.py --setup $(TECH_SETUP) --limit-um $(SPARE_LIMIT_UM)' \
-	  $(call RUN_STAGE,metal_eco)
-
-$(PNR_DIR)/chains.txt: $(SPARE_PNR)/chains.txt
-	cp $< $@
-
-# No cell is added, so the cells added are release 3.1's
-$(PNR_DIR)/eco_added.tsv: $(SPARE_PNR)/eco_added.tsv
-	cp $< $@
-endif
-
-ifeq ($(LEVEL),)
 # The ECO stage times the routed database on extracted wires and repairs what is left. With
 # nothing to repair it saves the database unchanged.
 $(PNR_DIR)/5_eco.stamp: $(PNR_DIR)/5_route.odb FORCE
@@ -228,7 +139,6 @@ $(PNR_DIR)/6_final.stamp: $(PNR_DIR)/5_eco.odb FORCE
 
 $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/6_final.stamp
 	$(call RUN_STAGE,final)
-endif
 
 # The GDS merge and the fill follow the content of their inputs, as the stages do. The stream-out
 # gives the layer set absolute LEF and map paths, since its own count from the DEF's folder.
@@ -256,17 +166,9 @@ $(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
 	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-# Releases 3.1 and 3.2 are checked on their final layouts, which hold the spares, and their
-# utilization is release 3.0's placed cells with every cell that release 3.1's ECO added
-ifeq ($(SPARES)$(LEVEL),)
 FLOORPLAN_DEF := $(PNR_DIR)/3_place.def
 FLOORPLAN_INPUTS := $(FLOORPLAN_DEF)
 FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(FLOORPLAN_DEF)
-else
-FLOORPLAN_DEF := $(PNR_DIR)/final.def
-FLOORPLAN_INPUTS := $(FLOORPLAN_DEF) $(RELEASE_PNR)/3_place.def $(PNR_DIR)/eco_added.tsv
-FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(RELEASE_PNR)/3_place.def --added $(PNR_DIR)/eco_added.tsv
-endif
 
 check-floorplan: $(FLOORPLAN_INPUTS) $(PNR_DIR)/chains.txt
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_FLAGS) --chains $(PNR_DIR)/chains.txt
@@ -349,16 +251,8 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDO
 
 .PHONY: ci test-model unit-benches bench-lanes signoff-function signoff-bench signoff-early signoff signoff-layout cases
 
-ifneq ($(LEVEL),)
-SIGNOFF_CONFIG := signoff/$(TOP)_3_2.toml
-MODEL_TESTS := $(WORK)/src/tests/model
-else ifneq ($(SPARES),)
-SIGNOFF_CONFIG := signoff/$(TOP)_3_1.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_4_0.toml
 MODEL_TESTS := tests/model
-else
-SIGNOFF_CONFIG := signoff/$(TOP)_3_0.toml
-MODEL_TESTS := tests/model
-endif
 SIGNOFF_OUT := $(WORK)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -384,53 +278,35 @@ signoff-function:
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
-# CI runs three jobs side by side: the layout, the function checks of release 3.2, and the other
-# tests followed by release 3.0's checks of its placed design. A job takes four threads, or
-# eight in synthesis and detailed routing. Releases 3.0 and 3.1 are built up to their final
-# databases, whose DEFs must equal the signed ones, and release 3.2's checks stand in for theirs
-# after placement.
+# CI runs three jobs side by side: release 4.0's layout with its checks, its function checks, and
+# the other tests. A job takes four threads, or eight in synthesis and detailed routing. The
+# rebuilds of releases 3.0 to 3.2 and the whole sign-off run only at a release.
 CI_JOBS ?= 3
 
 ci:
-	$(MAKE) SPARES= LEVEL= -k -j $(CI_JOBS) --output-sync=target --no-print-directory ci-layout ci-function ci-tests
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory ci-layout ci-function ci-tests
 
-.PHONY: ci-layout ci-function ci-tests ci-placed ci-spares ci-level ci-level-checks
+.PHONY: ci-layout ci-function ci-tests ci-placed ci-final
 .NOTPARALLEL: ci-tests
 
-# The mainline's bench and lock on release 3.0's configuration, whose sources release 3.1 keeps
 ci-tests: test-model unit-benches four-state bench-lanes signoff-bench
 
-# Release 3.2's function checks on four cores: its copy's RTL, bench, mutants and coverage
-ci-function:
-	$(MAKE) LEVEL=1 signoff-function-jobs
-
-.PHONY: signoff-function-jobs
-signoff-function-jobs: $(RTL_FILES)
+# The RTL, bench, mutants and coverage on four cores
+ci-function: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function
 
-# Only one make builds layout stages at any time, so that no stage is built twice at once. This
-# one goes up to placement, release 3.1's make then has release 3.0 built on to its final
-# database, and release 3.2's make builds on release 3.1's.
+# The placed design's checks run in their own make, since scan-shift looks for the final DEF when
+# make reads this file
 ci-layout:
 	$(MAKE) place
-	$(MAKE) ci-spares ci-placed
-	$(MAKE) ci-level
+	$(MAKE) ci-placed
+	$(MAKE) final
+	$(MAKE) ci-final
 
 ci-placed: check-floorplan signoff-early
 
-ci-spares:
-	$(MAKE) SPARES=1 final
-	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
-	echo "$(RELEASE_3_1_DEF)  $(SPARE_PNR)/final.def" | sha256sum --check
-
-# The checks run in a new make once the final DEF exists, because scan-shift looks for that DEF
-# when make reads this file
-ci-level:
-	$(MAKE) LEVEL=1 final
-	$(MAKE) LEVEL=1 ci-level-checks
-
-ci-level-checks: $(PNR_DIR)/chains.txt $(RTL_FILES)
-	$(MAKE) LEVEL=1 gds scan-shift handoff check-layout equivalence check-floorplan spare-spacing
+ci-final: $(PNR_DIR)/chains.txt $(RTL_FILES)
+	$(MAKE) gds scan-shift handoff check-layout equivalence spare-spacing
 
 signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -446,16 +322,13 @@ SIGNOFF_FLAGS ?=
 # peak at about 42 GB
 SIGNOFF_JOBS ?= 6
 
-signoff:
-	$(MAKE) SPARES= LEVEL=1 signoff-layout
+signoff: signoff-layout
 
-.PHONY: release-3.1-signoff release-signoff-all
-release-3.1-signoff:
-	$(MAKE) LEVEL= SPARES=1 signoff-layout
-
+.PHONY: release-signoff-all
 release-signoff-all:
 	status=0; \
 	$(MAKE) signoff || status=1; \
+	$(MAKE) release-3.2-signoff || status=1; \
 	$(MAKE) release-3.1-signoff || status=1; \
 	$(MAKE) release-3.0-signoff || status=1; \
 	$(MAKE) release-signoff || status=1; \
@@ -464,8 +337,8 @@ release-signoff-all:
 signoff-layout: gds synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation handoff compare-views idle-power \
-	  $(if $(SPARES)$(LEVEL),spare-spacing) || status=1; \
+	$(MAKE) -k check-floorplan check-layout four-state scan-shift correlation library-revision handoff compare-views \
+	  idle-power spare-spacing || status=1; \
 	exit $$status
 
 # Small copy of the placed layout for the README
@@ -507,19 +380,7 @@ CORRELATION_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/slow_1p08V_125C.spef
 CORRELATION_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(LIBERTY_SLOW))
 
-# Releases 3.1 and 3.2 keep release 3.0's placement, tree and global routes, so their stage logs
-# are those of 3.0 up to routing, and their own after the ECO (for 3.2 the metal-only stage)
-ifeq ($(SPARES)$(LEVEL),)
 CORRELATION_LOGS ?= $(PNR_DIR)
-else
-CORRELATION_LOGS ?= $(WORK)/stage_logs
-FINAL_STAGE_LOG := $(if $(LEVEL),metal_eco,final)
-
-$(CORRELATION_LOGS): $(PNR_DIR)/final.def
-	mkdir -p $@
-	for log in place cts route; do ln -sfn $(abspath $(RELEASE_PNR))/$$log.log $@/$$log.log; done
-	ln -sfn $(abspath $(PNR_DIR))/$(FINAL_STAGE_LOG).log $@/final.log
-endif
 
 correlation: $(CORRELATION_LOGS)
 	$(PYTHON) scripts/correlation.py --def $(CORRELATION_DEF) --logs $(CORRELATION_LOGS) --tech-setup $(TECH_SETUP) \
@@ -628,7 +489,7 @@ idle-power: $(POWER_INPUTS)
 
 check-layout: $(PNR_DIR)/6_final.odb
 	@rm -f $(PNR_DIR)/check_layout.log
-	$(if $(LEVEL),ROUTER_DRC_REPORT=$(PNR_DIR)/6_metal.drc.rpt) $(call RUN_STAGE,check_layout) > /dev/null || { tail -n 20 $(PNR_DIR)/check_layout.log; exit 1; }
+	$(call RUN_STAGE,check_layout) > /dev/null || { tail -n 20 $(PNR_DIR)/check_layout.log; exit 1; }
 	$(PYTHON) scripts/check_layout.py --log $(PNR_DIR)/check_layout.log --pending signoff/pending
 
 # =============================================================================
@@ -649,77 +510,49 @@ spare-spacing: $(PNR_DIR)/final.def
 spare-map: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_map.py --def $< --setup $(TECH_SETUP) --out doc/spare_map.tsv
 
-# The final layout with every added cell highlighted, small for the README
-runs/spares_3_1.png: $(PNR_DIR)/final.def $(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv \
-  flow/spare_picture.tcl scripts/shrink_png.py
-	@mkdir -p $(WORK)/picture
-	DEF=$< ADDED='$(PNR_DIR)/spares_added.tsv $(PNR_DIR)/margin_added.tsv' IMAGE=$(abspath $(WORK)/picture/spares.png) \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/spare_picture.tcl > $(WORK)/picture/picture.log 2>&1 \
-	  || { tail -n 20 $(WORK)/picture/picture.log; exit 1; }
-	$(PYTHON) scripts/shrink_png.py $(WORK)/picture/spares.png $@ --factor 3
-
 # =============================================================================
-# METAL-ONLY ECO TRIAL
+# RELEASES 3.0 TO 3.2
 # =============================================================================
-# A function-preserving change made of spares alone on release 3.1's final database, in a scratch
-# folder outside CI, with the sign-off checks that a metal-only change must pass. It is not
-# released.
+# All three are rebuilt from the whole tree of the last commit before the mainline took release
+# 3.2's function. In that tree release 3.0 is make gds (build/pnr), release 3.1 make SPARES=1 gds
+# (build/spare) and release 3.2 make LEVEL=1 gds (build/level), and each final DEF must equal the
+# signed one byte for byte. Their sign-offs, the metal-only ECO trial and the antenna trial run in
+# that tree too. Its release 3.0 sign-off starts from release 2.0, whose make reaches into this
+# clone's history.
 
-.PHONY: metal-eco-trial
+.PHONY: release-3-tree release-3.0 release-3.1 release-3.2 release-3.0-signoff release-3.1-signoff release-3.2-signoff
 
-METAL_DIR := build/metal/pnr
-METAL_CHANGE := eco/metal_trial.tcl
-
-metal-eco-trial: PNR_DIR := $(METAL_DIR)
-metal-eco-trial:
-	$(MAKE) SPARES=1 final
-	mkdir -p $(METAL_DIR)
-	RELEASE_DIR=build/spare/pnr ECO_CHANGE=$(METAL_CHANGE) $(call RUN_STAGE,metal_eco)
-	signoff run signoff/$(TOP)_3_1_metal.toml --only frozen,timing,routing,antenna -j 4 --out build/metal/signoff
-
-# The same stage on a scratch copy, once, to show a spare diode mending an antenna violation:
-# buffer pairs of spares on long nets (eco/antenna_trial.tcl), routed without the router's own
-# antenna cure. Sign-off's antenna check must fail on the layout before the diode joins it and
-# pass on the final one. Outside CI, and not released.
-
-.PHONY: antenna-trial
-
-ANTENNA_DIR := build/antenna/pnr
-ANTENNA_SIGNOFF := build/antenna/signoff
-
-antenna-trial: PNR_DIR := $(ANTENNA_DIR)
-antenna-trial:
-	$(MAKE) LEVEL= SPARES=1 final
-	rm -rf $(ANTENNA_DIR) $(ANTENNA_SIGNOFF) && mkdir -p $(ANTENNA_DIR) $(ANTENNA_SIGNOFF)
-	RELEASE_DIR=build/spare/pnr ECO_CHANGE=eco/antenna_trial.tcl ECO_ROUTE_FLAGS='$(ANTENNA_TRIAL_ROUTE)' \
-	  $(call RUN_STAGE,metal_eco)
-	grep -q 'for the antenna rule at' $(ANTENNA_DIR)/metal_eco.log
-	! signoff run signoff/$(TOP)_3_2_antenna.toml --only antenna -j 2 -D layout=no_diode \
-	  --out $(ANTENNA_SIGNOFF)/no_diode | tee $(ANTENNA_SIGNOFF)/no_diode.out
-	grep -q 'nets break an antenna rule' $(ANTENNA_SIGNOFF)/no_diode.out
-	signoff run signoff/$(TOP)_3_2_antenna.toml --only antenna,frozen -j 2 -D layout=final --out $(ANTENNA_SIGNOFF)/final
-
-# =============================================================================
-# RELEASE 3.0
-# =============================================================================
-# A plain build makes release 3.0's layout, and its final DEF must equal the signed one byte for
-# byte. Release 3.1 starts from that database.
-
-.PHONY: release-3.0
-
+RELEASE_3_COMMIT := ae6f41d6ef6747d814d8e11209a9a0a8fd262951
+RELEASE_3_DIR := build/release_3
+RELEASE_3_MAKE := GIT_DIR=$(abspath .git) $(MAKE) -C $(RELEASE_3_DIR)
 RELEASE_3_0_DEF := 2facae22868b18c005ffff5708532680228744e8557e5127532938e5da99038a
-
-release-3.0:
-	$(MAKE) SPARES= LEVEL= gds
-	echo "$(RELEASE_3_0_DEF)  $(RELEASE_PNR)/final.def" | sha256sum --check
-
-# Release 3.1 is make SPARES=1 gds, and its final DEF must equal the signed one byte for byte
-.PHONY: release-3.1
 RELEASE_3_1_DEF := 4570ea097580bf704a0ed2b44290e0e8c5292d1fb34759f414c499c7ad6b6e9b
+RELEASE_3_2_DEF := df69beb3a182b9e891e30bb3d8d0cae2bb79bf1d66acfafdbe9249d4f030a442
 
-release-3.1:
-	$(MAKE) LEVEL= SPARES=1 gds
-	echo "$(RELEASE_3_1_DEF)  $(SPARE_PNR)/final.def" | sha256sum --check
+release-3-tree:
+	scripts/released_tree.sh $(RELEASE_3_COMMIT) $(RELEASE_3_DIR)
+	@mkdir -p $(RELEASE_3_DIR)/build
+
+release-3.0: release-3-tree
+	$(RELEASE_3_MAKE) gds
+	echo "$(RELEASE_3_0_DEF)  $(RELEASE_3_DIR)/build/pnr/final.def" | sha256sum --check
+
+release-3.1: release-3-tree
+	$(RELEASE_3_MAKE) SPARES=1 gds
+	echo "$(RELEASE_3_1_DEF)  $(RELEASE_3_DIR)/build/spare/pnr/final.def" | sha256sum --check
+
+release-3.2: release-3-tree
+	$(RELEASE_3_MAKE) LEVEL=1 gds
+	echo "$(RELEASE_3_2_DEF)  $(RELEASE_3_DIR)/build/level/pnr/final.def" | sha256sum --check
+
+release-3.2-signoff: release-3.2
+	$(RELEASE_3_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+release-3.1-signoff: release-3.1
+	$(RELEASE_3_MAKE) release-3.1-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+release-3.0-signoff: release-3.0
+	$(RELEASE_3_MAKE) release-3.0-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # =============================================================================
 # RELEASES 1.0 AND 1.1
@@ -778,19 +611,10 @@ release-2.0: release-2.0-tree
 release-2.0-signoff: release-2.0 release-1.0 release-1.1
 	$(RELEASE_2_0_MAKE) signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
-# The views against the last release's: the abstract's pins and the timing arcs of each mode and
-# corner. Release 3.2 is compared with release 3.1, 3.1 with release 3.0 (a plain build), and 3.0
-# with 2.0.
-ifneq ($(LEVEL),)
-REFERENCE_HANDOFF := $(SPARE_PNR)/handoff
-REFERENCE_VIEWS = $(MAKE) LEVEL= SPARES=1 handoff
-else ifneq ($(SPARES),)
-REFERENCE_HANDOFF := $(RELEASE_PNR)/handoff
-REFERENCE_VIEWS = $(MAKE) SPARES= handoff
-else
-REFERENCE_HANDOFF := $(RELEASE_2_0_DIR)/build/pnr/handoff
-REFERENCE_VIEWS = $(MAKE) release-2.0 && $(RELEASE_2_0_MAKE) handoff
-endif
+# The views against release 3.2's, on a new outline: the same ports, every 3.2 arc, added arcs on
+# scan_en alone and port timing within budget
+REFERENCE_HANDOFF := $(RELEASE_3_DIR)/build/level/pnr/handoff
+REFERENCE_VIEWS = $(MAKE) release-3.2 && $(RELEASE_3_MAKE) LEVEL=1 handoff
 
 .PHONY: compare-views
 compare-views: handoff
@@ -802,12 +626,6 @@ compare-views: handoff
 	  $(PYTHON) scripts/compare_views.py lib $(REFERENCE_HANDOFF)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
 	done; \
 	exit $$status
-
-# Release 3.0's sign-off and the project's checks on its layout. Its frozen check starts from
-# release 2.0's final layout.
-.PHONY: release-3.0-signoff
-release-3.0-signoff: release-2.0
-	$(MAKE) SPARES= LEVEL= signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The sign-offs and the project's checks of each earlier release, as its tree runs them: 2.0,
 # then 1.0 and 1.1

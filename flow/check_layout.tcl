@@ -2,8 +2,8 @@ set_thread_count 4
 
 # DESIGN
 source $::env(TECH_SETUP)
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach liberty_file $liberty($corner) {
     read_liberty -corner $corner $liberty_file
   }

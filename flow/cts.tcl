@@ -4,8 +4,8 @@ set_thread_count 4
 # Both corners stay loaded, so setup is repaired at the slow one and hold at the fast one
 source $::env(TECH_SETUP)
 source $::env(BLOCK_DIR)/settings.tcl
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach liberty_file $liberty($corner) {
     read_liberty -corner $corner $liberty_file
   }
@@ -266,7 +266,7 @@ foreach macro $sram_macros {
 
 # TIMING AFTER THE TREE
 proc report_corners {label} {
-  foreach corner {slow fast} {
+  foreach corner $::timing_corners {
     puts [format "SLACK %s %s setup %.3f tns %.3f hold %.3f" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]

@@ -5,8 +5,8 @@ set_thread_count 4
 # clock, so no latency is carried from one corner into the other.
 source $::env(TECH_SETUP)
 source $::env(BLOCK_DIR)/settings.tcl
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach liberty_file $liberty($corner) {
     read_liberty -corner $corner $liberty_file
   }
@@ -24,7 +24,7 @@ set test_inputs [get_ports $test_ports]
 set electrical_margin 15
 
 proc report_corners {label} {
-  foreach corner {slow fast} {
+  foreach corner $::timing_corners {
     puts [format "SLACK %s %s setup %.3f tns %.3f hold %.3f" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]

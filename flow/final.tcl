@@ -3,8 +3,8 @@ set_thread_count 4
 # DESIGN
 source $::env(TECH_SETUP)
 source $::env(BLOCK_DIR)/settings.tcl
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach liberty_file $liberty($corner) {
     read_liberty -corner $corner $liberty_file
   }
@@ -17,7 +17,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
 proc report_corners {label} {
-  foreach corner {slow fast} {
+  foreach corner $::timing_corners {
     puts [format "SLACK %s %s setup %.3f tns %.3f hold %.3f" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]

@@ -98,6 +98,9 @@ foreach inst [$block getInsts] {
   puts "FLOORPLAN [llength [$region getRegionInsts]] read registers held at [$inst getName]"
 }
 
+# SPARE MODULES
+source [file join [file dirname [info script]] spare_modules.tcl]
+
 # SAVE
 set output $::env(PNR_DIR)/1_floorplan
 write_db $output.odb

@@ -4,8 +4,11 @@ set_thread_count 4
 source $::env(TECH_SETUP)
 source $::env(BLOCK_DIR)/settings.tcl
 source $::env(BLOCK_DIR)/bands.tcl
-foreach liberty_file $liberty(slow) {
-  read_liberty $liberty_file
+define_corners {*}$setup_corners
+foreach corner $setup_corners {
+  foreach liberty_file $liberty($corner) {
+    read_liberty -corner $corner $liberty_file
+  }
 }
 read_db $::env(PNR_DIR)/2_pdn.odb
 apply_wire_estimates

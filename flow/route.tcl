@@ -3,8 +3,8 @@ set_thread_count 4
 # DESIGN
 source $::env(TECH_SETUP)
 source $::env(BLOCK_DIR)/settings.tcl
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
   foreach liberty_file $liberty($corner) {
     read_liberty -corner $corner $liberty_file
   }
@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(PNR_DIR)/5_route
 
 proc report_corners {label} {
-  foreach corner {slow fast} {
+  foreach corner $::timing_corners {
     puts [format "SLACK %s %s setup %.3f tns %.3f hold %.3f" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]
@@ -39,12 +39,13 @@ proc count_markers {file_name} {
 }
 
 # KEEP-OUT
-# The northeast corner must stay blocked on every layer below TopMetal1
+# The keep-out corner must stay blocked on every layer below TopMetal1
 set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
 set die [$block getDieArea]
+set keepout_south [expr {$keepout_corner eq "southeast"}]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+  if {[$box xMax] == [$die xMax] && ($keepout_south ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax])} {
     set found([[$box getTechLayer] getName]) [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
   }
 }
@@ -167,7 +168,7 @@ report_corners repaired
 # The repair on extracted wires below aims at the floor of every earlier stage where it lies
 # above this stage's own margin
 set routed_floor [expr {max($setup_margin(detailed_route), $earlier_floor, \
-  [worst_slack -corner slow -max] - $setup_margin(global_route))}]
+  [worst_slack -max] - $setup_margin(global_route))}]
 puts [format "ROUTE setup floor on extracted wires %.3f ns" $routed_floor]
 
 # ANTENNAS

@@ -37,11 +37,42 @@ proc clock_port {net} {
   return $port
 }
 
+# SPARE FLOPS
+# A spare keeps its scan data and enable on a tie cell and its output open, which is how the
+# checks know it, so it stays off the chains
+proc is_spare_flop {inst} {
+  set output [$inst findITerm Q]
+  if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+    return 0
+  }
+  foreach pin {SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set clock_port_cache {}
 set domains {}
 set flop_domain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[is_spare_flop $inst]} {
+    incr spare_flops
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -160,3 +191,4 @@ dict for {chain entry} $chains {
   puts "SCAN chain $chain on $port: [llength $order] flops"
 }
 close $report
+puts "SCAN $spare_flops spare flops left off the chains"

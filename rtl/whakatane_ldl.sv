@@ -589,6 +589,12 @@ module whakatane_ldl #(
   // STATUS (core_clk, ungated)
   // ===========================================================================
 
+  logic status_busy_next;
+
+  assign status_busy_next = rx_busy | solver_busy;
+
+  // Step done is a level: set by a RESULT, cleared when busy rises for the next packet. The
+  // abort of a fabric reset wins over the set, so a flushed RESULT never raises it.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       status_busy       <= 1'b0;
@@ -596,9 +602,9 @@ module whakatane_ldl #(
       status_error      <= 4'd0;
       status_step_done  <= 1'b0;
     end else begin
-      status_busy       <= rx_busy | solver_busy;
+      status_busy       <= status_busy_next;
       status_configured <= configured;
-      status_step_done  <= result_done;
+      status_step_done  <= ~abort & (result_done | (status_step_done & ~status_busy_next));
       if (reply_done) begin
         status_error <= reply_done_code;
       end

@@ -278,6 +278,11 @@ def main():
     for role, (cell_corner, macro_corner) in CORNERS.items():
         liberty[role] = [cells_dir / "lib" / f"sg13g2_stdcell_{cell_corner}.lib"]
         liberty[role] += [sram_dir / "lib" / f"{macro}_{macro_corner}.lib" for macro in macros]
+    # The flow's stages time and repair against both revisions of the cell library: the kit's,
+    # above, and the platform's older copy, which sign-off reads. The SRAM views are the kit's in both.
+    for role in ("slow", "fast"):
+        cell_corner = CORNERS[role][0]
+        liberty[f"{role}_signoff"] = [platform / "lib" / f"sg13g2_stdcell_{cell_corner}.lib", *liberty[role][1:]]
     for path in [tech_lef, cell_lef, *macro_lefs, *sum(liberty.values(), [])]:
         if not path.is_file():
             fail(f"missing kit file {path}")
@@ -339,6 +344,9 @@ def main():
     for role, paths in liberty.items():
         tcl.append(f"set liberty({role}) {tcl_list(str(path) for path in paths)}")
     tcl.append(f"set macro_masters {tcl_list(macros)}")
+    tcl += ["", "# TIMING CORNERS", "# Setup at the slow ones, hold at the fast ones, each with both cell library revisions",
+            "set timing_corners {slow fast slow_signoff fast_signoff}",
+            "set setup_corners {slow slow_signoff}", "set hold_corners {fast fast_signoff}"]
     tcl += ["", "# SITE AND LAYERS", f"set site {site.group(1)}",
             f"set site_width {site.group(2)}", f"set row_height {site.group(3)}",
             f"set min_routing_layer {ROUTING_LAYERS[0]}", f"set max_routing_layer {ROUTING_LAYERS[1]}"]
