@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -7,21 +8,30 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-OUTLINE_FIXED = True           # since RTL freeze
-DIE_UM = (3538.08, 2358.72)
-UTILIZATION = (60.5, 63.5) if OUTLINE_FIXED else (55.0, 70.0)
-ASPECT = 1.5
-KEEPOUT_UM = 300.0
-CHAINS = 16
+ASPECT = (2, 3)                # width to height
+UTILIZATION = (60.5, 63.5)
 TOP_LAYER = "TopMetal1"
 CHIP_LAYERS = {"TopVia2", "TopMetal2"}
+UNROTATED = {"N", "S", "FN", "FS"}
+
+# MACRO ROWS
+# From north to south, each row's macros from west to east. Rows A to E stand flush with the core's
+# east edge, B and C and then D and E back to back, and the middle region lies between C and D.
 MACRO_ROWS = [
-    ("north", "N", ["u_factor_bank_0", "u_factor_bank_1", "u_factor_bank_2"]),
-    ("upper centre", "FS", ["u_factor_bank_3", "u_const_bank_0", "u_const_bank_1"]),
-    ("lower centre", "N", ["u_factor_bank_4", "u_sched_bank", "u_index_bank"]),
-    ("south", "FS", ["u_factor_bank_5", "u_factor_bank_6", "u_factor_bank_7"]),
+    ("A", "N", ["u_const_bank_0", "u_const_bank_1"]),
+    ("B", "FS", ["u_factor_bank_0", "u_factor_bank_1"]),
+    ("C", "N", ["u_factor_bank_2", "u_factor_bank_3"]),
+    ("D", "FS", ["u_factor_bank_4", "u_factor_bank_5"]),
+    ("E", "N", ["u_factor_bank_6", "u_factor_bank_7"]),
+    ("F", "FS", ["u_sched_bank", "u_index_bank"]),
 ]
-NARROW_MACROS = ["u_rhs_bank", "u_sol_bank"]
+EAST_ROWS = "ABCDE"
+BACK_TO_BACK = [("B", "C"), ("D", "E")]
+MIDDLE_ROWS = ("C", "D")
+NARROW_MACROS = ["u_rhs_bank", "u_sol_bank"]   # north to south
+SETTINGS = ["die_width", "die_height", "slot_width", "slot_height", "core_inset_sites", "core_inset_rows",
+            "macro_halo", "keepout", "keepout_corner", "pin_edge", "pin_layer", "pin_groups", "middle_height",
+            "scan_chains"]
 FIRST_STAGE_NAME = re.compile(r"capture|stages(_reg)?\\?\[0\\?\]")
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
 SCAN_MASTER = re.compile(r"^sg13g2_sdf")
@@ -29,7 +39,6 @@ BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER_MASTER = re.compile(r"^sg13g2_inv_")
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
 SPARE_FLOP_INPUTS = ("D", "SCD", "SCE")
-ADDED_HEADER = ["instance", "master", "x_um", "y_um"]
 
 
 class InputError(Exception):
@@ -39,6 +48,7 @@ class InputError(Exception):
 # LEF
 def read_lef(paths):
     layers = []
+    widths = {}
     vias = {}
     masters = {}
     for path in paths:
@@ -57,6 +67,8 @@ def read_lef(paths):
                 vias[via] = set()
             elif words[0] == "LAYER" and via is not None:
                 vias[via].add(words[1].rstrip(";"))
+            elif words[0] == "WIDTH" and layer is not None and layer not in widths and len(words) == 3:
+                widths[layer] = float(words[1])
             elif words[0] == "END" and len(words) == 2 and words[1] in (via, layer):
                 via = layer = None
             elif words[0] == "MACRO":
@@ -73,7 +85,7 @@ def read_lef(paths):
                 master["pins"][pin] = words[1]
             elif master is not None and words[0] == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
-    return [name for name in layers if name not in ("OVERLAP",)], vias, masters
+    return [name for name in layers if name not in ("OVERLAP",)], vias, masters, widths
 
 
 def setup_lefs(setup):
@@ -102,11 +114,14 @@ def statements(lines, start, end_word):
     raise InputError(f"section {end_word} has no end")
 
 
-def read_def(path, wiring=True):
+def read_def(path, wiring=True, window=None, half_widths=None):
+    """With a window (a function of the die and units that gives a box), signal wires and vias
+    that reach into the box are kept in design["window_shapes"]."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     design = {"components": {}, "pins": {}, "nets": {}, "net_of": {}, "rows": [], "blockages": [],
-              "special": [], "signal_layers": defaultdict(int), "vias": {}}
+              "special": [], "signal_layers": defaultdict(int), "vias": {}, "window_shapes": [],
+              "window": window, "half_widths": half_widths or {}}
     seen = set()
     number = 0
     while number < len(lines):
@@ -122,6 +137,7 @@ def read_def(path, wiring=True):
         elif keyword == "ROW":
             x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
             design["rows"].append((x, y, x + count * step))
+            design["site_step"] = step
         elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
             seen.add(keyword)
             if keyword == "NETS" and not wiring:
@@ -188,6 +204,57 @@ def parse_nets(design, words):
     for index, word in enumerate(words):
         if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
             design["signal_layers"][words[index + 1]] += 1
+    if design["window"] is not None:
+        window_shapes(design, name, words[2:])
+
+
+def window_shapes(design, net, words):
+    if callable(design["window"]):
+        design["window"] = design["window"](design)
+    window = design["window"]
+    layer = None
+    point = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            if index + 1 == len(words) or words[index + 1] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                layer = None
+            index += 1
+        elif word in ("ROUTED", "FIXED", "COVER", "NEW", "NOSHIELD"):
+            layer, point = words[index + 1], None
+            index += 2
+        elif layer is None:
+            index += 1
+        elif word == "(":
+            close = words.index(")", index)
+            x = point[0] if words[index + 1] == "*" else int(words[index + 1])
+            y = point[1] if words[index + 2] == "*" else int(words[index + 2])
+            if point is not None:
+                # Wires reach half their width across and beyond each end
+                half = design["half_widths"].get(layer, 0)
+                box = (min(point[0], x) - half, min(point[1], y) - half, max(point[0], x) + half, max(point[1], y) + half)
+                if overlaps(box, window):
+                    design["window_shapes"].append((net, layer, box))
+            point = (x, y)
+            index = close + 1
+        elif word == "RECT":
+            dx0, dy0, dx1, dy1 = (int(words[index + k]) for k in (2, 3, 4, 5))
+            box = (point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1)
+            if overlaps(box, window):
+                design["window_shapes"].append((net, layer, box))
+            index += 7
+        elif word == "VIRTUAL":
+            point = (int(words[index + 2]), int(words[index + 3]))
+            index += 5
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif word in ("TAPER", ";"):
+            index += 1
+        else:
+            if point is not None and window[0] <= point[0] <= window[2] and window[1] <= point[1] <= window[3]:
+                design["window_shapes"].append((net, word, point))
+            index += 1
 
 
 def read_connections(design, lines, start):
@@ -284,9 +351,10 @@ def cell_centre(design, masters, name):
     return x / design["units"] + width / 2, y / design["units"] + height / 2
 
 
-def find_spares(design, masters):
-    """Spare cells by their connections: inputs tied off or open, outputs open."""
-    ties = tie_nets(design, masters)
+def find_spares(design, masters, ties=None):
+    """Spare cells by their connections: gate inputs tied off or open, a flop's data, scan data and
+    scan enable on tie cells, outputs open."""
+    ties = tie_nets(design, masters) if ties is None else ties
     net_of = design["net_of"]
     spares = {}
     for name, (master, *_) in design["components"].items():
@@ -298,13 +366,115 @@ def find_spares(design, masters):
         outputs = [pin for pin, direction in data["pins"].items() if direction == "OUTPUT"]
         if not inputs and not outputs:
             continue
-        # A spare flop keeps its clock and reset, so only its data and scan inputs are looked at
+        if any((name, pin) in net_of for pin in outputs):
+            continue
+        # A spare flop's clock joins the tree, so only its data and scan inputs are looked at
         if SCAN_MASTER.match(master):
-            inputs = SPARE_FLOP_INPUTS
-        if all(net_of.get((name, pin)) in ties or (name, pin) not in net_of for pin in inputs) \
-                and not any((name, pin) in net_of for pin in outputs):
+            if all(net_of.get((name, pin)) in ties for pin in SPARE_FLOP_INPUTS):
+                spares[name] = master
+        elif all(net_of.get((name, pin)) in ties or (name, pin) not in net_of for pin in inputs):
             spares[name] = master
     return spares
+
+
+def scan_only_loads(design, masters, net, depth=0):
+    """True when a net reaches nothing but scan data inputs and scan outputs, through buffers."""
+    if depth > 16:
+        return False
+    for component, pin in design["nets"].get(net, []):
+        if component == "PIN":
+            if not pin.startswith("scan_out"):
+                return False
+            continue
+        master = design["components"][component][0]
+        direction = masters[master]["pins"].get(pin)
+        if direction == "OUTPUT":
+            continue
+        if SCAN_MASTER.match(master) and pin == "SCD":
+            continue
+        if BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master):
+            outputs = [name for name, kind in masters[master]["pins"].items() if kind == "OUTPUT"]
+            if all(scan_only_loads(design, masters, design["net_of"].get((component, output)), depth + 1)
+                   for output in outputs):
+                continue
+        return False
+    return True
+
+
+def stitched_spares(design, masters, ties, names):
+    """Scan flops among names that look like spares joined to a chain: data input on a tie cell
+    and an output that feeds the chain alone."""
+    found = []
+    for name in names:
+        master = design["components"][name][0]
+        if SCAN_MASTER.match(master) and design["net_of"].get((name, "D")) in ties \
+                and scan_only_loads(design, masters, design["net_of"].get((name, "Q"))):
+            found.append(name)
+    return found
+
+
+def clock_buffers(design, masters):
+    """Buffers and inverters between the clock ports and the clock pins."""
+    net_of = design["net_of"]
+    components = design["components"]
+    stack = [net for (component, pin), net in net_of.items() if component != "PIN" and pin.endswith("CLK")
+             and masters[components[component][0]]["pins"].get(pin) == "INPUT"]
+    found = set()
+    visited = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for component, pin in design["nets"].get(net, []):
+            if component == "PIN":
+                continue
+            master = components[component][0]
+            if masters[master]["pins"].get(pin) != "OUTPUT":
+                continue
+            if BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master):
+                found.add(component)
+                stack.append(net_of.get((component, "A")))
+            elif "CLK" in masters[master]["pins"] and "GCLK" in masters[master]["pins"]:
+                stack.append(net_of.get((component, "CLK")))
+    return found
+
+
+# SETTINGS
+def read_settings(path):
+    script = f"source {{{path}}}\n" + "".join(
+        f'if {{[info exists {name}]}} {{puts "{name}\\t[set {name}]"}}\n' for name in SETTINGS)
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise InputError(f"cannot read {path}: {error}")
+    if result.returncode != 0:
+        raise InputError(f"cannot read {path}: {result.stderr.strip()}")
+    values = dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise InputError(f"{path} does not set {missing}")
+    settings = {name: values[name] for name in ("keepout_corner", "pin_edge", "pin_layer")}
+    for name in ("die_width", "die_height", "slot_width", "slot_height", "macro_halo", "keepout", "middle_height"):
+        settings[name] = float(values[name])
+    for name in ("core_inset_sites", "core_inset_rows"):
+        settings[name] = int(values[name])
+    settings["pin_groups"] = values["pin_groups"].split()
+    chains = values["scan_chains"].split()
+    settings["scan_chains"] = {chains[index]: int(chains[index + 1]) for index in range(0, len(chains), 2)}
+    if settings["keepout_corner"] not in ("northeast", "northwest", "southeast", "southwest") \
+            or settings["pin_edge"] not in ("north", "south", "east", "west"):
+        raise InputError(f"{path}: keep-out corner {settings['keepout_corner']!r} or pin edge {settings['pin_edge']!r}")
+    return settings
+
+
+def keepout_box(design, settings):
+    die = design["die"]
+    size = round(settings["keepout"] * design["units"])
+    corner = settings["keepout_corner"]
+    x0 = die[2] - size if corner.endswith("east") else die[0]
+    y0 = die[3] - size if corner.startswith("north") else die[1]
+    return (x0, y0, x0 + size, y0 + size)
 
 
 # CHECKS
@@ -332,72 +502,47 @@ def find_macro(design, masters, name):
     if len(found) != 1:
         raise InputError(f"{len(found)} macros match {name}")
     component, (master, x, y, orient) = found[0]
+    if x is None:
+        raise InputError(f"macro {component} is not placed")
     width, height = (round(value * design["units"]) for value in masters[master]["size"])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
     return {"name": component, "orient": orient, "box": (x, y, x + width, y + height)}
 
 
-def read_added(path, masters):
-    cells = []
-    with open(path) as handle:
-        lines = handle.read().splitlines()
-    while lines and lines[0].startswith("#"):
-        lines.pop(0)
-    if not lines or lines[0].split("\t") != ADDED_HEADER:
-        raise InputError(f"{path}: header {lines[0] if lines else ''!r}, expected {' '.join(ADDED_HEADER)}")
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        try:
-            if len(fields) != 4 or not fields[0]:
-                raise ValueError
-            x, y = float(fields[2]), float(fields[3])
-        except ValueError:
-            raise InputError(f"{path}:{number}: unparsed line {line!r}")
-        if fields[1] not in masters:
-            raise InputError(f"{path}:{number}: master {fields[1]} is in no LEF")
-        cells.append((fields[0], fields[1], x, y))
-    if not cells:
-        raise InputError(f"{path}: no cells listed")
-    return cells
-
-
-def check_added(report, design, placed, added):
-    units = design["units"]
-    faults = []
-    seen = set()
-    for name, master, x, y in added:
-        layout = design["components"].get(name)
-        if name in seen:
-            faults.append(f"{name} listed twice")
-        elif name in placed["components"]:
-            faults.append(f"{name} was placed already")
-        elif layout is None or layout[0] != master:
-            faults.append(f"{name} ({master}) not in the layout")
-        elif layout[1] is None or abs(layout[1] - x * units) > 5 or abs(layout[2] - y * units) > 5:
-            faults.append(f"{name} listed at ({x}, {y}), placed at {layout[1:3]}")
-        seen.add(name)
-    report.check("added cells", not faults, f"{len(added)} listed, {len(faults)} faults {faults[:3]}")
-
-
-def check_outline(report, design, masters, placed, added):
+def check_outline(report, design, masters, settings, spares, placed):
     units = design["units"]
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check("outline", abs(width / height - ASPECT) < 0.002,
-                 f"die {width / units:.2f} x {height / units:.2f} um, ratio {width / height:.4f}")
-    if OUTLINE_FIXED:
-        fixed = abs(width / units - DIE_UM[0]) < 0.005 and abs(height / units - DIE_UM[1]) < 0.005
-        report.check("fixed outline", fixed and die[0] == 0 and die[1] == 0,
-                     f"die {width / units:.2f} x {height / units:.2f} um, fixed {DIE_UM[0]} x {DIE_UM[1]} um")
+    report.check("outline", width * ASPECT[1] == height * ASPECT[0] and width > 0,
+                 f"die {width / units:.2f} x {height / units:.2f} um, {ASPECT[0]}:{ASPECT[1]} wanted, "
+                 f"{ASPECT[1]} W - {ASPECT[0]} H = {width * ASPECT[1] - height * ASPECT[0]} units")
+    report.check("slot", width <= round(settings["slot_width"] * units) and height <= round(settings["slot_height"] * units),
+                 f"die within the slot of {settings['slot_width']:.2f} x {settings['slot_height']:.2f} um")
+    wanted = (round(settings["die_width"] * units), round(settings["die_height"] * units))
+    report.check("die size", die[:2] == (0, 0) and (width, height) == wanted,
+                 f"die ({die[0] / units}, {die[1] / units}) to ({die[2] / units}, {die[3] / units}) um, "
+                 f"settings {settings['die_width']:.2f} x {settings['die_height']:.2f} um")
 
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]))
+    # Core from the settings' insets, against the rows that the floorplan left
     row_height = round(masters["sg13g2_inv_1"]["size"][1] * units)
-    core = (core[0], core[1], core[2], core[3] + row_height)
-    keepout = (die[2] - KEEPOUT_UM * units, die[3] - KEEPOUT_UM * units, die[2], die[3])
-    keepout_core = max(0, core[2] - keepout[0]) * max(0, core[3] - keepout[1])
+    margin_x = settings["core_inset_sites"] * design["site_step"]
+    margin_y = settings["core_inset_rows"] * row_height
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    rows = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
+    report.check("core", rows == core, f"rows span {[value / units for value in rows]}, "
+                 f"core by the insets {[value / units for value in core]} um")
+
+    keepout = keepout_box(design, settings)
+    keepout_core = max(0, min(core[2], keepout[2]) - max(core[0], keepout[0])) \
+        * max(0, min(core[3], keepout[3]) - max(core[1], keepout[1]))
     usable = ((core[2] - core[0]) * (core[3] - core[1]) - keepout_core) / units ** 2
+    # Utilization is the trial placement's, as the plan measures it
+    tree = clock_buffers(placed, masters)
     cells = macros = 0.0
-    for master, *_ in placed["components"].values():
+    parts = defaultdict(float)
+    for name, (master, *_) in placed["components"].items():
         if master not in masters:
             raise InputError(f"master {master} is in no LEF")
         data = masters[master]
@@ -406,27 +551,44 @@ def check_outline(report, design, masters, placed, added):
             macros += area
         elif not FILL_MASTER.match(master) and data["class"] not in ("CORE WELLTAP", "CORE SPACER"):
             cells += area
-    extra = sum(masters[master]["size"][0] * masters[master]["size"][1] for _, master, _, _ in added)
-    utilization = 100.0 * (cells + extra + macros) / usable
-    added_text = f" placed and {extra:.0f} um2 added by the ECO" if added else ""
+            if name in spares:
+                parts["spares"] += area
+            elif name in tree:
+                parts["clock tree"] += area
+            elif master.startswith("sg13g2_dlygate"):
+                parts["delay cells"] += area
+    utilization = 100.0 * (cells + macros) / usable
+    shares = ", ".join(f"{part} {100.0 * area / usable:.2f}" for part, area in sorted(parts.items()))
     report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"{utilization:.2f}% (cells {cells:.0f} um2{added_text}, macros {macros:.0f} um2, "
-                 f"core less keep-out {usable:.0f} um2), allowed {UTILIZATION[0]}..{UTILIZATION[1]}")
-    return keepout
+                 f"{utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core less keep-out "
+                 f"{usable:.0f} um2; points of it: {shares}), allowed {UTILIZATION[0]}..{UTILIZATION[1]}")
+    return core, keepout, row_height
 
 
-def check_keepout(report, design, masters, layers, lef_vias, keepout):
+def check_keepout(report, design, masters, layers, lef_vias, keepout, corner):
     units = design["units"]
     inside = []
     for name, (master, x, y, orient) in design["components"].items():
         if x is None:
             continue
         width, height = (round(value * units) for value in masters[master]["size"])
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
         if overlaps((x, y, x + width, y + height), keepout):
             inside.append(name)
-    report.check("keep-out cells", not inside, f"{len(inside)} cells in it {inside[:3]}")
+    report.check("keep-out cells", not inside,
+                 f"{len(inside)} cells in the {corner} keep-out {[value / units for value in keepout]} um {inside[:3]}")
+    rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 1), keepout)]
+    report.check("keep-out rows", not rows, f"{len(rows)} rows reach into it")
 
     lower = set(layers[layers.index("Metal1"):layers.index(TOP_LAYER)])
+
+    def via_layers(via):
+        found = design["vias"].get(via, lef_vias.get(via))
+        if found is None:
+            raise InputError(f"via {via} is defined nowhere")
+        return found
+
     shapes = []
     for shape in design["special"]:
         if shape[0] == "wire":
@@ -440,16 +602,23 @@ def check_keepout(report, design, masters, layers, lef_vias, keepout):
                 shapes.append(layer)
         else:
             _, via, point, _ = shape
-            via_layers = design["vias"].get(via, lef_vias.get(via))
-            if via_layers is None:
-                raise InputError(f"via {via} is defined nowhere")
-            if via_layers & lower and keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]:
+            if via_layers(via) & lower and keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]:
                 shapes.append(via)
     for pin in design["pins"].values():
         for layer, *box in pin["rects"]:
             if layer in lower and overlaps(box, keepout):
                 shapes.append(layer)
-    report.check("keep-out shapes", not shapes, f"{len(shapes)} shapes below {TOP_LAYER} {sorted(set(shapes))[:4]}")
+    report.check("keep-out supply and pins", not shapes,
+                 f"{len(shapes)} supply or pin shapes below {TOP_LAYER} {sorted(set(shapes))[:4]}")
+
+    signal = []
+    for net, layer, where in design["window_shapes"]:
+        if len(where) == 4 and layer in lower and overlaps(where, keepout):
+            signal.append((net, layer))
+        elif len(where) == 2 and via_layers(layer) & lower:
+            signal.append((net, layer))
+    report.check("keep-out signal wires", not signal,
+                 f"{len(signal)} wires or vias below {TOP_LAYER} {signal[:3]}")
 
     covered = {blockage[0] for blockage in design["blockages"]
                if blockage[1] <= keepout[0] and blockage[2] <= keepout[1]
@@ -458,65 +627,123 @@ def check_keepout(report, design, masters, layers, lef_vias, keepout):
     report.check("keep-out blockages", not missing, f"layers without a routing blockage: {missing}")
 
 
-def check_macros(report, design, masters):
+def check_macros(report, design, masters, settings, core, keepout, row_height):
     units = design["units"]
-    die = design["die"]
+    halo = round(settings["macro_halo"] * units)
     rows = {}
     for row, orient, names in MACRO_ROWS:
         macros = [find_macro(design, masters, name) for name in names]
         rows[row] = macros
         wrong = [m["name"] for m in macros if m["orient"] != orient]
-        level = {m["box"][1] for m in macros}
-        report.check(f"macro row {row}", not wrong and len(level) == 1,
-                     f"orientation {orient} expected, wrong: {wrong}, {len(level)} distinct heights")
-    order = [rows[row][0]["box"][1] for row, _, _ in MACRO_ROWS]
-    back_to_back = rows["upper centre"][0]["box"][1] - rows["lower centre"][0]["box"][3]
-    report.check("macro row order", order == sorted(order, reverse=True) and 0 <= back_to_back <= 20 * units,
-                 f"rows from north at y {[y / units for y in order]}, centre gap {back_to_back / units} um")
-    report.check("macro edges", rows["north"][0]["box"][3] >= die[3] - 30 * units
-                 and rows["south"][0]["box"][1] <= die[1] + 30 * units
-                 and max(m["box"][2] for m in rows["north"]) <= die[2] - KEEPOUT_UM * units,
-                 "north row on the north edge west of the keep-out, south row on the south edge")
+        levels = {m["box"][1] for m in macros}
+        ordered = all(a["box"][2] <= b["box"][0] for a, b in zip(macros, macros[1:]))
+        report.check(f"macro row {row}", not wrong and len(levels) == 1 and ordered,
+                     f"{', '.join(names)} west to east at y {sorted(level / units for level in levels)} um, "
+                     f"orientation {orient}, wrong: {wrong}")
 
-    channels = {}
-    for row in ("upper centre", "lower centre", "south"):
-        first, second, third = sorted((m["box"] for m in rows[row]), key=lambda box: box[0])
-        ordered = [m["name"] for m in sorted(rows[row], key=lambda m: m["box"][0])]
-        channels[row] = (first[2], second[0])
-        report.check(f"channel {row}", ordered == [m["name"] for m in rows[row]]
-                     and second[0] - first[2] > 2 * (third[0] - second[2]),
-                     f"first macro west of a {(second[0] - first[2]) / units:.1f} um channel, "
-                     f"pair {(third[0] - second[2]) / units:.1f} um apart")
-    gap = channels["south"]
-    report.check("port gap", min(c[1] for c in channels.values()) > max(c[0] for c in channels.values()),
-                 "the south gap lies below the centre channel")
+    def top(row):
+        return rows[row][0]["box"][3]
 
-    band = (rows["south"][0]["box"][3], rows["lower centre"][0]["box"][1])
+    def bottom(row):
+        return rows[row][0]["box"][1]
+
+    labels = [row for row, _, _ in MACRO_ROWS]
+    report.check("macro row order", all(bottom(a) >= top(b) for a, b in zip(labels, labels[1:])),
+                 "rows from north at y " + ", ".join(f"{row} {bottom(row) / units:.2f}" for row in labels))
+    pairs = {f"{a}{b}": bottom(a) - top(b) for a, b in BACK_TO_BACK}
+    report.check("back to back", all(0 <= gap <= 2 * halo for gap in pairs.values()),
+                 ", ".join(f"{pair} {gap / units:.2f} um apart" for pair, gap in pairs.items())
+                 + f", at most {2 * halo / units:.2f}")
+
+    flush = {row: core[2] - rows[row][-1]["box"][2] for row in EAST_ROWS}
+    report.check("east edge", all(0 <= gap < design["site_step"] for gap in flush.values()),
+                 "rows " + ", ".join(f"{row} {gap / units:.2f}" for row, gap in flush.items())
+                 + " um from the core's east edge")
+    north, south = labels[0], labels[-1]
+    south_boxes = [(m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo)
+                   for m in rows[south]]
+    report.check("edge rows", core[3] - row_height < top(north) <= core[3]
+                 and core[1] <= bottom(south) < core[1] + row_height
+                 and not any(overlaps(box, keepout) for box in south_boxes),
+                 f"row {north} {(core[3] - top(north)) / units:.2f} um below the core top, row {south} "
+                 f"{(bottom(south) - core[1]) / units:.2f} um above the core bottom and "
+                 f"{(keepout[0] - rows[south][-1]['box'][2]) / units:.2f} um west of the keep-out")
+
+    upper, lower = MIDDLE_ROWS
+    middle = (core[0], top(lower) + halo, core[2], bottom(upper) - halo)
     narrow = [find_macro(design, masters, name) for name in NARROW_MACROS]
-    report.check("narrow macros", all(band[0] <= m["box"][1] and m["box"][3] <= band[1]
-                                      and m["box"][0] < gap[1] and m["box"][2] > gap[0]
-                                      and m["orient"] in ("N", "FS") for m in narrow),
-                 "unrotated, in the south band beside the port gap")
+    macros = [m for row in rows.values() for m in row] + narrow
+    blocks = [name for name, (master, *_) in design["components"].items() if masters[master]["class"] == "BLOCK"]
+    inside = [m["name"] for m in macros if overlaps(m["box"], middle)]
+    height = middle[3] - middle[1]
+    report.check("middle region", not inside and len(blocks) == len(macros)
+                 and abs(height - round(settings["middle_height"] * units)) < row_height,
+                 f"{height / units:.2f} um tall across the core (settings {settings['middle_height']:.1f}), "
+                 f"macros in it: {inside}, {len(blocks)} macros in the design, {len(macros)} arranged")
+
+    # The narrow pair stands in the west column, one above the other at its east side
+    rows_west = min(m["box"][0] for row in EAST_ROWS for m in rows[row])
+    column = (core[0], rows_west - halo)
+    stacked = all(a["box"][1] >= b["box"][3] and a["box"][0] < b["box"][2] and b["box"][0] < a["box"][2]
+                  for a, b in zip(narrow, narrow[1:]))
+    east_side = all(m["box"][2] <= column[1] and column[1] - m["box"][2] < m["box"][0] - column[0] for m in narrow)
+    names = ", ".join(f"{m['name']} {m['orient']}" for m in narrow)
+    insets = ", ".join(f"{(column[1] - m['box'][2]) / units:.2f}" for m in narrow)
+    report.check("narrow macros", stacked and east_side and all(m["orient"] in UNROTATED for m in narrow),
+                 f"{names} stacked north to south, east edges {insets} um inside the west column of "
+                 f"{(column[1] - column[0]) / units:.1f} um")
     grid = round(0.005 * units)
-    off_grid = [m["name"] for row in rows.values() for m in row + narrow
-                if m["box"][0] % grid or m["box"][1] % grid]
-    report.check("macro grid", not off_grid, f"off the manufacturing grid: {off_grid}")
-    return gap
+    off_grid = [m["name"] for m in macros if m["box"][0] % grid or m["box"][1] % grid]
+    rotated = [m["name"] for m in macros if m["orient"] not in UNROTATED]
+    report.check("macro grid", not off_grid and not rotated, f"off the manufacturing grid: {off_grid}, rotated: {rotated}")
 
 
-def check_pins(report, design, gap):
+def check_pins(report, design, settings):
+    units = design["units"]
     die = design["die"]
+    edge = settings["pin_edge"]
+    touches = {"west": lambda r: r[1] == die[0], "east": lambda r: r[3] == die[2],
+               "south": lambda r: r[2] == die[1], "north": lambda r: r[4] == die[3]}
+    along = (lambda r: (r[2] + r[4]) / 2) if edge in ("west", "east") else (lambda r: (r[1] + r[3]) / 2)
     misplaced = []
+    other_edge = []
+    layers = []
     power = []
+    position = {}
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             power.extend(layer for layer, *_ in pin["rects"] if layer != TOP_LAYER)
             continue
-        for layer, x0, y0, x1, y1 in pin["rects"]:
-            if y0 != die[1] or x0 < gap[0] or x1 > gap[1]:
+        for rect in pin["rects"]:
+            if not touches[edge](rect):
                 misplaced.append(name)
-    report.check("pins", not misplaced and design["pins"],
-                 f"{len(design['pins'])} pins, {len(misplaced)} off the south port gap {misplaced[:4]}")
+            if any(touch(rect) for side, touch in touches.items() if side != edge):
+                other_edge.append(name)
+            if rect[0] != settings["pin_layer"]:
+                layers.append(name)
+        position[name] = sum(along(rect) for rect in pin["rects"]) / len(pin["rects"])
+    report.check("pins", position and not misplaced and not other_edge and not layers,
+                 f"{len(position)} signal pins, {len(misplaced)} off the {edge} edge {misplaced[:4]}, "
+                 f"{len(other_edge)} on another edge {other_edge[:4]}, "
+                 f"{len(layers)} off {settings['pin_layer']} {layers[:4]}")
+
+    groups = [[] for _ in settings["pin_groups"]]
+    stray = []
+    for name in position:
+        port = re.sub(r"\[\d+\]$", "", name)
+        matches = [index for index, pattern in enumerate(settings["pin_groups"]) if fnmatch.fnmatchcase(port, pattern)]
+        if len(matches) == 1:
+            groups[matches[0]].append(position[name])
+        else:
+            stray.append(name)
+    spans = [(min(group), max(group)) if group else None for group in groups]
+    ordered = all(spans) and all(a[1] < b[0] for a, b in zip(spans, spans[1:]))
+    direction = "south to north" if edge in ("west", "east") else "west to east"
+    report.check("pin groups", ordered and not stray,
+                 f"{direction}: " + ", ".join(
+                     f"{pattern} {len(group)}" + (f" at {span[0] / units:.1f}..{span[1] / units:.1f}" if span else "")
+                     for pattern, group, span in zip(settings["pin_groups"], groups, spans))
+                 + f" um, {len(stray)} in no group or in two {stray[:4]}")
     report.check("supply pins", not power, f"supply pin shapes off {TOP_LAYER}: {sorted(set(power))}")
 
 
@@ -605,11 +832,12 @@ def source_net(design, masters, net):
     return None if inverted else net
 
 
-def check_chains(report, design, masters, chains, spares):
+def check_chains(report, design, masters, chains, settings, spares, ties):
     net_of = design["net_of"]
     components = design["components"]
     spare_flops = {name for name, master in spares.items() if SCAN_MASTER.match(master)}
-    report.check("chain count", sorted(chains) == list(range(CHAINS)), f"{len(chains)} chains, {CHAINS} wanted")
+    wanted = sum(settings["scan_chains"].values())
+    report.check("chain count", sorted(chains) == list(range(wanted)), f"{len(chains)} chains, {wanted} wanted")
     lengths = defaultdict(list)
     faults = []
     cache = {}
@@ -648,54 +876,61 @@ def check_chains(report, design, masters, chains, spares):
                       if SCAN_MASTER.match(data[0]) and name not in listed and name not in spare_flops)
     report.check("chain stitching", not faults and not unlisted,
                  f"{len(faults)} faults {faults[:3]}, {len(unlisted)} scan flops on no chain {unlisted[:3]}")
-    chained = sorted(spare_flops & listed)
-    report.check("spare flops", not chained,
-                 f"{len(spare_flops)} found by their connections and left off the chains, "
-                 f"{len(chained)} on a chain {chained[:3]}")
+
+    # A spare stitched into a chain loses its open output and tied scan inputs, but keeps its data
+    # input on the tie cell
+    chained = sorted(spare_flops & listed) + stitched_spares(design, masters, ties, sorted(listed - spare_flops))
+    clocked = [name for name in spare_flops if not clock_port(design, masters, net_of.get((name, "CLK")), cache)]
+    report.check("spare flops", spare_flops and not chained and not clocked,
+                 f"{len(spare_flops)} found off the chains by their connections, {len(clocked)} reach no clock "
+                 f"port, {len(chained)} on a chain {chained[:3]}")
     uneven = {domain: (min(values), max(values)) for domain, values in lengths.items() if max(values) - min(values) > 1}
-    report.check("chain balance", set(lengths) == {"core_clk", "fabric_clk"} and not uneven,
+    counts = {domain: len(values) for domain, values in lengths.items()}
+    report.check("chain balance", counts == settings["scan_chains"] and not uneven,
                  ", ".join(f"{domain}: {len(values)} chains of {min(values)}..{max(values)}"
-                           for domain, values in sorted(lengths.items())))
+                           for domain, values in sorted(lengths.items()))
+                 + f", settings {settings['scan_chains']}")
 
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    parser = argparse.ArgumentParser(description="Hold the placed design to its floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build/pnr/3_place.def"))
-    parser.add_argument("--chains", default=os.path.join(root, "build/pnr/chains.txt"))
-    parser.add_argument("--placed-def", help="placed design whose cells give the utilization before the tree "
-                        "(default: --def)")
-    parser.add_argument("--added", help="cells added by an ECO on the layout (instance, master, x_um, y_um), "
-                        "counted on top of the placed design's")
+    parser = argparse.ArgumentParser(description="Hold a layout to its floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final layout")
+    parser.add_argument("--placed-def", required=True, help="placed layout, for utilization")
+    parser.add_argument("--chains", required=True, help="chain list of the scan stitch")
+    parser.add_argument("--block-settings", required=True, help="the block's settings (outline, keep-out, pins)")
+    parser.add_argument("--setup", default=os.path.join(root, "build/tech/setup.tcl"), help="technology set-up")
     parser.add_argument("--settings", nargs="*", default=None, help="flow scripts with routing layer settings")
     arguments = parser.parse_args()
 
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    lefs = [os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_tech.lef"),
-            os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
-            os.path.join(kit, "sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
-            os.path.join(kit, "sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef")]
-    settings = arguments.settings
-    if settings is None:
-        settings = []
-        for folder in (os.path.join(root, "flow"), os.path.join(root, "flow", "block")):
-            settings += [os.path.join(folder, name) for name in sorted(os.listdir(folder)) if name.endswith(".tcl")]
-        settings.append(os.path.join(root, "build/tech/setup.tcl"))
+    settings = read_settings(arguments.block_settings)
+    flow_scripts = arguments.settings
+    if flow_scripts is None:
+        flow_scripts = []
+        for folder in (os.path.join(root, "flow"), os.path.dirname(os.path.abspath(arguments.block_settings))):
+            flow_scripts += [os.path.join(folder, name) for name in sorted(os.listdir(folder)) if name.endswith(".tcl")]
+        flow_scripts.append(arguments.setup)
 
     report = Report()
-    layers, lef_vias, masters = read_lef(lefs)
-    design = read_def(arguments.def_file)
+    layers, lef_vias, masters, widths = read_lef(setup_lefs(arguments.setup))
+
+    def window(design):
+        design["half_widths"] = {layer: round(width * design["units"] / 2) for layer, width in widths.items()}
+        return keepout_box(design, settings)
+
+    design = read_def(arguments.def_file, window=window)
+    if callable(design["window"]):
+        raise InputError(f"{arguments.def_file}: no routed or placed nets")
     chains = read_chains(arguments.chains)
-    placed = read_def(arguments.placed_def) if arguments.placed_def else design
-    added = read_added(arguments.added, masters) if arguments.added else []
-    keepout = check_outline(report, design, masters, placed, added)
-    if arguments.added:
-        check_added(report, design, placed, added)
-    check_keepout(report, design, masters, layers, lef_vias, keepout)
-    gap = check_macros(report, design, masters)
-    check_pins(report, design, gap)
-    check_layers(report, design, layers, settings)
-    check_chains(report, design, masters, chains, find_spares(design, masters))
+    ties = tie_nets(design, masters)
+    spares = find_spares(design, masters, ties)
+    placed = design if arguments.placed_def == arguments.def_file else read_def(arguments.placed_def, window=window)
+    core, keepout, row_height = check_outline(report, design, masters, settings, spares, placed)
+    check_keepout(report, design, masters, layers, lef_vias, keepout, settings["keepout_corner"])
+    check_macros(report, design, masters, settings, core, keepout, row_height)
+    check_pins(report, design, settings)
+    check_layers(report, design, layers, flow_scripts)
+    check_chains(report, design, masters, chains, settings, spares, ties)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -8,6 +8,7 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 
 CORNERS = ("slow", "fast")
+MODES = ("func=constraints/func.sdc", "shift=constraints/shift.sdc")
 REVISION = re.compile(r'^\s*revision\s*:\s*"\$Revision:\s*([\w.]+)\s*\$"\s*;', re.M)
 SETUP_LIBERTY = re.compile(r"^set liberty\((\w+)\) \{([^}]*)\}", re.M)
 CELL_LIBRARY = re.compile(r"^sg13g2_stdcell_\w+\.lib$")
@@ -156,13 +157,14 @@ def library_sets(liberty, folders):
     return sets
 
 
-def run_session(args, revision, corner, libraries, spef):
-    name = f"{revision}_{corner}"
+def run_session(args, mode, revision, corner, libraries, spef):
+    name = f"{mode}_{revision}_{corner}"
     paths = os.path.join(args.out, f"{name}_setup_paths.tsv")
     script = os.path.join(args.out, f"{name}.tcl")
+    compared = corner == "slow" and mode == args.compare_mode
     with open(script, "w") as out:
         out.write(SESSION_TCL.format(libraries=" ".join(libraries), netlist=args.netlist, top=args.top,
-                                     spef=spef, sdc=args.sdc, write_paths=int(corner == "slow"), paths=paths,
+                                     spef=spef, sdc=args.modes[mode], write_paths=int(compared), paths=paths,
                                      worst_paths=WORST_PATHS, last=WORST_PATHS - 1))
     log_path = os.path.join(args.out, f"{name}.log")
     with open(log_path, "w") as log:
@@ -198,7 +200,7 @@ def run_session(args, revision, corner, libraries, spef):
             result[check] = (float(match.group(1)), match.group(2), match.group(3))
         except ValueError:
             raise CheckError(f"unparsed {check} slack '{match.group(1)}' in {log_path}")
-    if corner == "slow":
+    if compared:
         result["paths"] = read_paths(require_file(paths, "setup paths"))
     return result
 
@@ -254,6 +256,16 @@ def compare_paths(reference, other, reference_paths, other_paths):
         print(f"  {cell:24s} {arcs:4d} arcs  total {change:+.4f} ns  mean {change / arcs:+.4f} ns")
 
 
+def read_modes(modes):
+    found = {}
+    for mode in modes:
+        name, _, sdc = mode.partition("=")
+        if not name or not sdc or name in found:
+            raise CheckError(f"mode {mode!r} is not NAME=SDC or is given twice")
+        found[name] = require_file(sdc, f"constraints of mode {name}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default=os.environ.get("NETLIST"))
@@ -261,7 +273,7 @@ def main():
     parser.add_argument("--fast-spef", default=os.environ.get("FAST_SPEF"))
     parser.add_argument("--out", default=os.environ.get("OUT"))
     parser.add_argument("--top", default="whakatane_ldl")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--mode", dest="modes", action="append", help="NAME=SDC, once for each mode")
     parser.add_argument("--tech-setup", default=os.environ.get("TECH_SETUP", "build/tech/setup.tcl"))
     parser.add_argument("--cell-library", nargs="+",
                         default=[os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"),
@@ -276,39 +288,53 @@ def main():
             if not getattr(args, option):
                 raise CheckError(f"no --{option.replace('_', '-')} given")
         args.netlist = require_file(args.netlist, "netlist")
-        args.sdc = require_file(args.sdc, "constraints")
+        args.modes = read_modes(args.modes or MODES)
+        args.compare_mode = next(iter(args.modes))
         spefs = {"slow": require_file(args.slow_spef, "slow parasitics"),
                  "fast": require_file(args.fast_spef, "fast parasitics")}
         args.jobs = max(1, min(args.jobs, args.threads))
         sets = library_sets(setup_liberty(args.tech_setup), args.cell_library)
+        if len(sets) != 2:
+            raise CheckError(f"{len(sets)} cell library revisions found, 2 wanted")
         os.makedirs(args.out, exist_ok=True)
         args.out = os.path.abspath(args.out)
 
-        runs = [(revision, corner) for revision in sorted(sets) for corner in CORNERS]
+        runs = [(mode, revision, corner) for mode in args.modes for revision in sorted(sets) for corner in CORNERS]
         pool = ThreadPoolExecutor(args.jobs)
-        futures = {run: pool.submit(run_session, args, *run, sets[run[0]][run[1]], spefs[run[1]]) for run in runs}
+        futures = {run: pool.submit(run_session, args, *run, sets[run[1]][run[2]], spefs[run[2]]) for run in runs}
         try:
             results = {run: future.result() for run, future in futures.items()}
         finally:
             pool.shutdown(cancel_futures=True)
     except CheckError as error:
         print(f"ERROR {error}")
+        print("library revision: FAIL, the timing could not be completed")
         return 2
 
-    for revision, corner in runs:
-        result = results[(revision, corner)]
-        print(f"LIBRARY {revision} {corner} setup {result['setup'][0]:+.3f} hold {result['hold'][0]:+.3f}")
-    for revision, corner in runs:
-        result = results[(revision, corner)]
+    # SLACK TABLE
+    failed = 0
+    print(f"{'mode':<6} {'revision':<9} {'corner':<6} {'setup_ns':>9} {'hold_ns':>9}  result")
+    for run in runs:
+        result = results[run]
+        good = result["setup"][0] >= 0 and result["hold"][0] >= 0
+        failed += not good
+        print(f"{run[0]:<6} {run[1]:<9} {run[2]:<6} {result['setup'][0]:>+9.3f} {result['hold'][0]:>+9.3f}  "
+              f"{'PASS' if good else 'FAIL'}")
+    print()
+    for run in runs:
+        result = results[run]
         for check in ("setup", "hold"):
             slack, start, end = result[check]
-            print(f"WORST {revision} {corner} {check} {slack:+.4f} {start} -> {end}")
-        print(f"ANNOTATION {revision} {corner} {result['unannotated']} unannotated drivers, none loaded")
+            print(f"WORST {' '.join(run)} {check} {slack:+.4f} {start} -> {end}")
+        print(f"ANNOTATION {' '.join(run)} {result['unannotated']} unannotated drivers, none loaded")
 
-    reference, other = sorted(sets)[:2] if len(sets) > 1 else (None, None)
-    if reference:
-        compare_paths(reference, other, results[(reference, "slow")]["paths"], results[(other, "slow")]["paths"])
-    return 0
+    reference, other = sorted(sets)
+    print(f"MODE {args.compare_mode}")
+    compare_paths(reference, other, results[(args.compare_mode, reference, "slow")]["paths"],
+                  results[(args.compare_mode, other, "slow")]["paths"])
+    print(f"library revision: {len(runs) - failed} of {len(runs)} sessions PASS"
+          + (f", {failed} FAIL on negative slack" if failed else ""))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -141,38 +141,73 @@ def net_names(value):
     return [name.strip().replace("\\", "") for name in value.split(",") if name.strip()]
 
 
-def scan_flops(text, directions):
-    """Scan flops of the netlist, and those among them that are spares by their connections."""
+def scan_flops(text, directions, listed):
+    """Scan flops of the netlist, those among them that are spares by their connections, and the
+    listed ones that look like spares joined to a chain."""
     instances = []
     drivers = {}
-    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", text, re.M):
-        bits = range(min(int(match.group(1)), int(match.group(2))),
-                     max(int(match.group(1)), int(match.group(2))) + 1) if match.group(1) else [None]
+    loads = {}
+    output_nets = {}
+    outputs = set()
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", text, re.M):
+        kind, high, low, name = match.groups()
+        bits = range(min(int(high), int(low)), max(int(high), int(low)) + 1) if high else [None]
         for bit in bits:
-            drivers.setdefault(match.group(3) if bit is None else f"{match.group(3)}[{bit}]", set()).add("port")
-    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=", text, re.M):
+            port = name if bit is None else f"{name}[{bit}]"
+            if kind == "input":
+                drivers.setdefault(port, set()).add("port")
+            else:
+                outputs.add(port)
+    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M):
         drivers.setdefault(match.group(1).replace("\\", ""), set()).add("assign")
+        loads.setdefault(match.group(2).replace("\\", ""), []).append(("assign", match.group(1).replace("\\", ""), None))
     for master, name, body in INSTANCE.findall(text):
         if master not in directions:
             continue
+        name = name.replace("\\", "")
         pins = {pin: net_names(value) for pin, value in CONNECTION.findall(body)}
         for pin, nets in pins.items():
-            if directions[master].get(pin) == "OUTPUT":
-                for net in nets:
+            for net in nets:
+                if directions[master].get(pin) == "OUTPUT":
                     drivers.setdefault(net, set()).add(master)
+                    output_nets.setdefault(name, []).append(net)
+                else:
+                    loads.setdefault(net, []).append((master, name, pin))
         if re.match(r"sg13g2_sdf", master):
-            instances.append((name.replace("\\", ""), master, pins))
+            instances.append((name, master, pins))
     ties = {net for net, masters in drivers.items() if masters <= TIE_MASTERS}
+
+    def scan_only(net, depth=0):
+        if net in outputs and not net.startswith("scan_out"):
+            return False
+        for master, name, pin in loads.get(net, []):
+            if master == "assign":
+                if not name.startswith("scan_out"):
+                    return False
+            elif re.match(r"sg13g2_sdf", master) and pin == "SCD":
+                continue
+            elif re.match(r"sg13g2_(buf|dlygate|inv)_", master) and depth < 16:
+                if not all(scan_only(out, depth + 1) for out in output_nets.get(name, [])):
+                    return False
+            else:
+                return False
+        return True
+
     flops = set()
     spares = set()
+    stitched = set()
     for name, master, pins in instances:
         flops.add(name)
-        tied = all(all(net in ties for net in pins.get(pin, [])) for pin in SPARE_FLOP_INPUTS)
+        tied = all(pins.get(pin) and all(net in ties for net in pins[pin]) for pin in SPARE_FLOP_INPUTS)
         open_outputs = not any(pins.get(pin) for pin, direction in directions[master].items()
                                if direction == "OUTPUT")
         if tied and open_outputs:
             spares.add(name)
-    return flops, spares
+        elif name in listed and pins.get("D") and all(net in ties for net in pins["D"]) \
+                and all(scan_only(net) for pin, direction in directions[master].items()
+                        if direction == "OUTPUT" for net in pins.get(pin, [])):
+            stitched.add(name)
+    return flops, spares, stitched
 
 
 def netlist_cells(netlist):
@@ -284,16 +319,17 @@ def main():
     # Every chained instance must be a scan flop of the netlist, and every scan flop but the spares
     # must be chained
     text = netlist.read_text(errors="replace")
-    flops, spares = scan_flops(text, pin_directions(kit))
     listed = {name.replace("\\", "") for entry in chains.values() for name in entry["instances"]}
+    flops, spares, stitched = scan_flops(text, pin_directions(kit), listed)
     missing = sorted(listed - flops)
     unchained = sorted(flops - spares - listed)
-    chained_spares = sorted(spares & listed)
+    chained_spares = sorted((spares & listed) | stitched)
     if missing or unchained or chained_spares:
         raise CheckError(f"chain list and netlist disagree: {len(missing)} listed flops missing from the "
                          f"netlist {missing[:3]}, {len(unchained)} scan flops on no chain {unchained[:3]}, "
                          f"{len(chained_spares)} spare flops on a chain {chained_spares[:3]}")
-    print(f"{len(flops)} scan flops, {len(spares)} of them spares by their connections and left off the chains")
+    print(f"{len(flops)} scan flops, {len(spares)} spare flops found off the chains by their connections, "
+          f"none on a chain")
 
     models = write_cell_models(kit, work)
     modelled = set()

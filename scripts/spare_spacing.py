@@ -2,45 +2,19 @@
 import argparse
 import math
 import os
+import re
 import sys
 import time
 
 import numpy
 
-from check_floorplan import (BUFFER_MASTER, FILL_MASTER, INVERTER_MASTER, TIE_MASTERS, InputError, cell_centre,
-                             find_spares, read_def, read_lef, setup_lefs)
+from check_floorplan import (FILL_MASTER, TIE_MASTERS, InputError, cell_centre, clock_buffers, find_spares, read_def,
+                             read_lef, setup_lefs)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARE_TYPES = ["sg13g2_sdfrbpq_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_inv_1", "sg13g2_inv_4", "sg13g2_buf_2", "sg13g2_buf_8",
                "sg13g2_antennanp"]
-
-
-def clock_buffers(design, masters):
-    """Buffers and inverters between the clock ports and the clock pins."""
-    net_of = design["net_of"]
-    components = design["components"]
-    stack = [net for (component, pin), net in net_of.items() if component != "PIN" and pin.endswith("CLK")
-             and masters[components[component][0]]["pins"].get(pin) == "INPUT"]
-    found = set()
-    visited = set()
-    while stack:
-        net = stack.pop()
-        if net is None or net in visited:
-            continue
-        visited.add(net)
-        for component, pin in design["nets"].get(net, []):
-            if component == "PIN":
-                continue
-            master = components[component][0]
-            if masters[master]["pins"].get(pin) != "OUTPUT":
-                continue
-            if BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master):
-                found.add(component)
-                stack.append(net_of.get((component, "A")))
-            elif "CLK" in masters[master]["pins"] and "GCLK" in masters[master]["pins"]:
-                stack.append(net_of.get((component, "CLK")))
-    return found
 
 
 def logic_cells(design, masters, spares):
@@ -116,7 +90,7 @@ def main():
                         help="spare gates, inverters and buffers needed within the radius")
     arguments = parser.parse_args()
 
-    _, _, masters = read_lef(setup_lefs(arguments.setup))
+    _, _, masters, _ = read_lef(setup_lefs(arguments.setup))
     design = read_def(arguments.def_file, wiring=False)
     spares = find_spares(design, masters)
     cells, tree = logic_cells(design, masters, spares)
@@ -124,7 +98,9 @@ def main():
         raise InputError("no logic cells")
     started = time.monotonic()
     points = numpy.array([cell_centre(design, masters, name) for name in cells])
-    print(f"{len(cells)} logic cells ({tree} clock buffers left out), {len(spares)} spares by their connections")
+    modules = {re.sub(r"_[a-z0-9]+_\d+$", "", name) for name in spares if name.startswith("spare_")}
+    print(f"{len(cells)} logic cells ({tree} clock buffers left out), {len(spares)} spares by their connections, "
+          f"{len(modules)} modules by name")
 
     passed = failed = 0
     print(f"{'type':<20} {'spares':>6} {'largest_um':>10} {'p95_um':>8}  farthest cell")
