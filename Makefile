@@ -166,12 +166,13 @@ $(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
 	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-FLOORPLAN_DEF := $(PNR_DIR)/3_place.def
-FLOORPLAN_INPUTS := $(FLOORPLAN_DEF)
-FLOORPLAN_FLAGS := --def $(FLOORPLAN_DEF) --placed-def $(FLOORPLAN_DEF)
+# The floorplan check takes the final DEF once it exists and the placed DEF before that, and the
+# utilization from the placed DEF. Neither is a prerequisite, so the check never reruns a stage.
+FLOORPLAN_DEF ?= $(firstword $(wildcard $(PNR_DIR)/final.def) $(PNR_DIR)/3_place.def)
 
-check-floorplan: $(FLOORPLAN_INPUTS) $(PNR_DIR)/chains.txt
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_FLAGS) --chains $(PNR_DIR)/chains.txt
+check-floorplan: $(PNR_DIR)/chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --placed-def $(PNR_DIR)/3_place.def \
+	  --chains $(PNR_DIR)/chains.txt --block-settings $(BLOCK_SETTINGS) --setup $(TECH_SETUP)
 
 # =============================================================================
 # EQUIVALENCE
@@ -218,9 +219,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .spef) \
 HANDOFF_FILES = VIEW_LEF=$(filter %.lef,$(HANDOFF_VIEWS)) VIEW_NETLIST=$(filter %.v,$(HANDOFF_VIEWS)) \
   VIEW_SPEF=$(filter %.spef,$(HANDOFF_VIEWS))
 
-# A timing view's stem is MODE_CORNER, and each mode has its own constraints file
+# A timing view's stem is MODE_CORNER. Shift views come from a view-only copy of the mode's
+# constraints that leaves scan_en free, and every view takes sign-off's cell library.
+HANDOFF_VIEW_SDC = $(if $(filter shift,$(1)),constraints/shift_views.sdc,constraints/$(1).sdc)
 HANDOFF_TIMING = MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-  SDC=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_LIB=$(basename $@).lib VIEW_SDC=$(basename $@).sdc
+  SDC=$(call HANDOFF_VIEW_SDC,$(word 1,$(subst _, ,$*))) MODE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+  VIEW_UNHELD_PORTS=scan_en VIEW_CELL_LIBRARY_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+  VIEW_LIB=$(basename $@).lib VIEW_SDC=$(basename $@).sdc
 
 # $(call CHECK_VIEW,file,environment) reads one view back
 CHECK_VIEW = $(2) VIEW=$(1) $(HANDOFF_FILES) $(call RUN_STAGE,handoff_check) && \
@@ -232,12 +237,13 @@ handoff: $(HANDOFF_VIEWS) $(PNR_DIR)/final.gds
 $(filter %.lef %.v %.spef,$(HANDOFF_VIEWS)) &: $(PNR_DIR)/6_final.odb flow/handoff.tcl flow/handoff_check.tcl \
   $(BLOCK_SETTINGS)
 	$(HANDOFF_FILES) $(call RUN_STAGE,handoff)
+	$(call CHECK_VIEW,$(filter %.lef,$(HANDOFF_VIEWS)))
 	$(call CHECK_VIEW,$(filter %.v,$(HANDOFF_VIEWS)))
 	$(call CHECK_VIEW,$(filter %.spef,$(HANDOFF_VIEWS)),CORNER=slow)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDOFF_VIEWS)) flow/handoff_corner.tcl \
   flow/handoff_check.tcl $(BLOCK_SETTINGS) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
-  /opt/signoff/sdc.tcl
+  constraints/shift_views.sdc /opt/signoff/sdc.tcl
 	$(HANDOFF_TIMING) $(HANDOFF_FILES) $(call RUN_STAGE,handoff_corner)
 	mv $(PNR_DIR)/handoff_corner.log $(PNR_DIR)/handoff_$*.log
 	$(call CHECK_VIEW,$(basename $@).lib,$(HANDOFF_TIMING))
@@ -311,9 +317,9 @@ ci-final: $(PNR_DIR)/chains.txt $(RTL_FILES)
 signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# make signoff signs the mainline's current release, 3.2: its build, the whole sign-off and the
-# project's own checks. Each earlier release has a target of its own (release-3.1-signoff,
-# release-3.0-signoff, release-signoff for 2.0, 1.0 and 1.1), and release-signoff-all runs them
+# make signoff signs the mainline's current release, 4.0: its build, the whole sign-off and the
+# project's own checks. Each earlier release has a target of its own (release-3.2-signoff,
+# release-3.1-signoff, release-3.0-signoff, release-signoff for 2.0, 1.0 and 1.1), and release-signoff-all runs them
 # all. Any failure fails the target. A release runs it twice: SIGNOFF_FLAGS=--record writes the
 # figures, and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags
 # only in separate runs).
@@ -322,7 +328,11 @@ SIGNOFF_FLAGS ?=
 # peak at about 42 GB
 SIGNOFF_JOBS ?= 6
 
-signoff: signoff-layout
+# Release 3.2's final layout is the start of the frozen check and its views the reference of the
+# view comparison, so its tree is built beside release 4.0
+signoff:
+	$(MAKE) -j 2 gds release-3.2
+	$(MAKE) signoff-layout
 
 .PHONY: release-signoff-all
 release-signoff-all:
@@ -341,8 +351,17 @@ signoff-layout: gds synth
 	  idle-power spare-spacing || status=1; \
 	exit $$status
 
-# Small copy of the placed layout for the README
+# Small copies of the placed and the final layout for the README
 doc/layout.png: $(PICTURE) scripts/shrink_png.py
+	$(PYTHON) scripts/shrink_png.py $< $@ --factor 3
+
+FINAL_PICTURE := $(PNR_DIR)/final.png
+
+$(FINAL_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
+	DEF=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl \
+	  > $(PNR_DIR)/picture_final.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_final.log; exit 1; }
+
+doc/layout_final.png: $(FINAL_PICTURE) scripts/shrink_png.py
 	$(PYTHON) scripts/shrink_png.py $< $@ --factor 3
 
 # =============================================================================
@@ -390,9 +409,9 @@ correlation: $(CORRELATION_LOGS)
 # =============================================================================
 # CELL LIBRARY REVISIONS
 # =============================================================================
-# Sign-off's parasitics of the routed layout timed with the kit's cell library, which the flow
-# reads, and with the platform's older copy, which sign-off reads, at the slow and fast corners
-# in the functional mode. A sign-off run of the layout must come first.
+# Sign-off's parasitics of the routed layout timed with the kit's cell library and with the
+# platform's older copy, which sign-off reads, at the slow and fast corners in both modes. Any
+# negative setup or hold slack fails. A sign-off run of the layout must come first.
 
 .PHONY: library-revision
 
@@ -402,7 +421,8 @@ LIBRARY_REVISION_SPEF := $(SIGNOFF_OUT)/$(TOP)/parasitics
 library-revision: $(PNR_DIR)/6_final.v
 	mkdir -p $(LIBRARY_REVISION_DIR)
 	$(PYTHON) scripts/library_revision.py --netlist $< --slow-spef $(LIBRARY_REVISION_SPEF)/slow_1p08V_125C.spef \
-	  --fast-spef $(LIBRARY_REVISION_SPEF)/fast_1p32V_m40C.spef --top $(TOP) --sdc $(SDC) --tech-setup $(TECH_SETUP) \
+	  --fast-spef $(LIBRARY_REVISION_SPEF)/fast_1p32V_m40C.spef --top $(TOP) \
+	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --tech-setup $(TECH_SETUP) \
 	  --cell-library $(dir $(firstword $(LIBERTY_SLOW))) $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
 	  --out $(LIBRARY_REVISION_DIR) --threads 4 | tee $(LIBRARY_REVISION_DIR)/summary.txt
 
@@ -496,7 +516,7 @@ check-layout: $(PNR_DIR)/6_final.odb
 # SPARE CELLS
 # =============================================================================
 # Spares are found by their connections. Every logic cell must have a spare of each type within
-# the plan's distance (Manhattan, between cell centres). The map in doc/ is made from release 3.1.
+# the plan's distance (Manhattan, between cell centres). The map in doc/ is made from the final layout of the mainline.
 
 .PHONY: spare-spacing spare-map
 
@@ -524,7 +544,9 @@ spare-map: $(PNR_DIR)/final.def
 
 RELEASE_3_COMMIT := ae6f41d6ef6747d814d8e11209a9a0a8fd262951
 RELEASE_3_DIR := build/release_3
-RELEASE_3_MAKE := GIT_DIR=$(abspath .git) $(MAKE) -C $(RELEASE_3_DIR)
+# The tree's make gets none of this make's command-line variables, so that a WORK or LEVEL given
+# here cannot point it at other folders
+RELEASE_3_MAKE := GIT_DIR=$(abspath .git) env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_3_DIR)
 RELEASE_3_0_DEF := 2facae22868b18c005ffff5708532680228744e8557e5127532938e5da99038a
 RELEASE_3_1_DEF := 4570ea097580bf704a0ed2b44290e0e8c5292d1fb34759f414c499c7ad6b6e9b
 RELEASE_3_2_DEF := df69beb3a182b9e891e30bb3d8d0cae2bb79bf1d66acfafdbe9249d4f030a442
@@ -615,15 +637,19 @@ release-2.0-signoff: release-2.0 release-1.0 release-1.1
 # scan_en alone and port timing within budget
 REFERENCE_HANDOFF := $(RELEASE_3_DIR)/build/level/pnr/handoff
 REFERENCE_VIEWS = $(MAKE) release-3.2 && $(RELEASE_3_MAKE) LEVEL=1 handoff
+COMPARE_BUDGETS := --limits signoff/$(TOP)_4_0.limits.toml --limits signoff/$(TOP)_4_0.toml
 
 .PHONY: compare-views
 compare-views: handoff
 	$(REFERENCE_VIEWS)
 	status=0; \
-	$(PYTHON) scripts/compare_views.py lef $(REFERENCE_HANDOFF)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/compare_views.py lef --new-outline $(REFERENCE_HANDOFF)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
 	for view in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))); do \
 	  echo "$$view:"; \
-	  $(PYTHON) scripts/compare_views.py lib $(REFERENCE_HANDOFF)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
+	  mode=$${view%_*}; added=; \
+	  if [ $$mode = shift ]; then added="--added-pin scan_en"; fi; \
+	  $(PYTHON) scripts/compare_views.py lib $$added $(COMPARE_BUDGETS) --mode $$mode \
+	    $(REFERENCE_HANDOFF)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
 	done; \
 	exit $$status
 

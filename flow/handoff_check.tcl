@@ -49,6 +49,115 @@ proc compare_pins {what found wanted} {
 }
 
 switch -- [file extension $view] {
+  .lef {
+    # ABSTRACT
+    # Each layer up to TopMetal1 must be blocked over the die, and each layer below TopMetal1 must
+    # leave the keep-out open. Every signal pin must lie on the pin edge, and supply pins on
+    # TopMetal1 alone. Releases before 4.0 name no keep-out corner or pin edge, and have them at
+    # the northeast and the south.
+    source $::env(BLOCK_DIR)/settings.tcl
+    if {![info exists keepout_corner]} {
+      set keepout_corner northeast
+    }
+    if {![info exists pin_edge]} {
+      set pin_edge south
+    }
+    read_lef $tech_lef
+    lassign [abstract_pins] top pins
+    set db [ord::get_db]
+    set abstract [$db findMaster $top]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set width [$abstract getWidth]
+    set height [$abstract getHeight]
+    if {$width != round($die_width * $dbu) || $height != round($die_height * $dbu)} {
+      reject "the abstract measures [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um,\
+        the settings $die_width x $die_height um"
+    }
+
+    set side [expr {round($keepout * $dbu)}]
+    switch -- $keepout_corner {
+      northeast {set keepout_box [list [expr {$width - $side}] [expr {$height - $side}] $width $height]}
+      southeast {set keepout_box [list [expr {$width - $side}] 0 $width $side]}
+      northwest {set keepout_box [list 0 [expr {$height - $side}] $side $height]}
+      southwest {set keepout_box [list 0 0 $side $side]}
+      default {reject "keepout_corner $keepout_corner is no corner"}
+    }
+    lassign $keepout_box keepout_x0 keepout_y0 keepout_x1 keepout_y1
+    set covered {}
+    foreach box [$abstract getObstructions] {
+      set name [[$box getTechLayer] getName]
+      dict lappend covered $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$name ne "TopMetal1" && [$box xMax] > $keepout_x0 && [$box xMin] < $keepout_x1
+          && [$box yMax] > $keepout_y0 && [$box yMin] < $keepout_y1} {
+        reject "the abstract blocks the $keepout_corner keep-out on $name"
+      }
+    }
+    set pin_level [[[$db getTech] findLayer TopMetal1] getRoutingLevel]
+    set blocked {}
+    foreach layer [[$db getTech] getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $pin_level} {
+        continue
+      }
+      set name [$layer getName]
+      set area 0.0
+      if {[dict exists $covered $name]} {
+        foreach box [dict get $covered $name] {
+          lassign $box x0 y0 x1 y1
+          set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+        }
+      }
+      set wanted [expr {double($width) * $height}]
+      if {$name ne "TopMetal1"} {
+        set wanted [expr {$wanted - double($side) * $side}]
+      }
+      if {abs($area - $wanted) > 1.0} {
+        reject "the abstract does not block $name over the die outside the keep-out"
+      }
+      lappend blocked $name
+    }
+
+    set signal_pins 0
+    set straps {}
+    foreach mterm [$abstract getMTerms] {
+      set name [$mterm getName]
+      set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+      if {!$supply} {
+        incr signal_pins
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          if {$supply} {
+            if {$layer ne "TopMetal1"} {
+              reject "supply pin $name has a shape on $layer"
+            }
+            dict incr straps $name
+            continue
+          }
+          switch -- $pin_edge {
+            south {set on_edge [expr {[$box yMin] == 0}]}
+            north {set on_edge [expr {[$box yMax] == $height}]}
+            west {set on_edge [expr {[$box xMin] == 0}]}
+            east {set on_edge [expr {[$box xMax] == $width}]}
+            default {reject "pin_edge $pin_edge is no edge"}
+          }
+          if {!$on_edge} {
+            reject "pin $name is not on the $pin_edge edge"
+          }
+          if {[info exists pin_layer] && $layer ne $pin_layer} {
+            reject "pin $name is on $layer, not on $pin_layer"
+          }
+        }
+      }
+    }
+    if {$signal_pins == 0} {
+      reject "the abstract has $signal_pins signal pins"
+    }
+    puts "CHECK abstract: $top [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um, $signal_pins signal\
+      pins on the $pin_edge edge, supply straps on TopMetal1: $straps"
+    puts "CHECK abstract: blocked outside the $keepout_corner keep-out: $blocked"
+  }
+
   .v {
     # NETLIST
     read_lef $tech_lef
@@ -164,10 +273,18 @@ switch -- [file extension $view] {
     }
 
     # In shift mode every chain end must be timed: scan inputs by setup and hold, scan outputs
-    # from the clock
+    # from the clock. So must each test input that the view's constraints do not hold.
     if {$::env(MODE) eq "shift"} {
       source $::env(BLOCK_DIR)/settings.tcl
       set wanted_roles [list $scan_in_port {setup hold} $scan_out_port {{Reg Clk to Q}}]
+      set source [open $::env(SDC)]
+      set held [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} [read $source]]
+      close $source
+      foreach port $test_ports {
+        if {$port ni [dict values $held]} {
+          lappend wanted_roles $port {setup hold}
+        }
+      }
       set scan_ports 0
       foreach pin [dict keys $lib_pins] {
         regsub {\[\d+\]$} $pin {} bus
