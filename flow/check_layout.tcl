@@ -10,6 +10,7 @@ foreach corner $timing_corners {
 }
 read_db $::env(PNR_DIR)/6_final.odb
 apply_wire_estimates
+apply_extraction_vias
 set ::clock_tree_built 1
 
 set db [ord::get_db]

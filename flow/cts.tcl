@@ -291,13 +291,13 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold with the test inputs free
 # The constraints hold scan_en and scan_mode low, which leaves the shift paths into the scan
-# inputs without hold repair. Both are freed for a second hold pass and held low again after it.
-set test_inputs [get_ports $test_ports]
-unset_case_analysis $test_inputs
+# inputs and the reset ports' removal without hold repair. A second hold pass times them.
+source [file join [file dirname [info script]] test_mode.tcl]
+free_test_inputs
 report_corners "test inputs free"
 repair_timing -hold -hold_margin $hold_margin
 report_corners "test inputs free, repaired"
-set_case_analysis 0 $test_inputs
+hold_test_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

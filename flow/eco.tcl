@@ -13,6 +13,7 @@ foreach corner $timing_corners {
 }
 read_db $::env(PNR_DIR)/5_route.odb
 apply_wire_estimates
+apply_extraction_vias
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use(detailed_route)
@@ -20,7 +21,7 @@ set_dont_use $dont_use(detailed_route)
 set block [ord::get_db_block]
 set reports $::env(PNR_DIR)/5_eco
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set test_inputs [get_ports $test_ports]
+source [file join [file dirname [info script]] test_mode.tcl]
 set electrical_margin 15
 
 proc report_corners {label} {
@@ -31,13 +32,13 @@ proc report_corners {label} {
   }
 }
 
-proc count_violations {test_inputs} {
+proc count_violations {} {
   set counts [dict create]
   dict set counts setup [sta::endpoint_violation_count max]
   dict set counts hold [sta::endpoint_violation_count min]
-  unset_case_analysis $test_inputs
+  free_test_inputs
   dict set counts hold_test [sta::endpoint_violation_count min]
-  set_case_analysis 0 $test_inputs
+  hold_test_inputs
   dict set counts slew [sta::max_slew_violation_count]
   dict set counts capacitance [sta::max_capacitance_violation_count]
   dict set counts fanout [sta::max_fanout_violation_count]
@@ -90,7 +91,7 @@ write_db $reports.odb
 # fanout limits.
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners extracted
-set violations [count_violations $test_inputs]
+set violations [count_violations]
 puts "ECO violations before: $violations"
 
 if {[total_of $violations] == 0} {
@@ -120,9 +121,9 @@ while {[total_of $violations] > 0 && $round < 3} {
     repair_timing -hold -hold_margin $hold_margin
   }
   if {[dict get $violations hold_test] > 0} {
-    unset_case_analysis $test_inputs
+    free_test_inputs
     repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 $test_inputs
+    hold_test_inputs
   }
   # Cells that were there before the round keep their places, so only new and resized cells are
   # legalized, into sites that fillers held near them. The fill stage fills what is left.
@@ -231,7 +232,7 @@ while {[total_of $violations] > 0 && $round < 3} {
 
   extract_parasitics -ext_model_file $rules -for_timing
   report_corners "extracted after ECO round $round"
-  set violations [count_violations $test_inputs]
+  set violations [count_violations]
   puts "ECO violations after round $round: $violations"
 }
 

@@ -11,6 +11,7 @@ foreach corner $timing_corners {
 }
 read_db $::env(PNR_DIR)/5_eco.odb
 apply_wire_estimates
+apply_extraction_vias
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -52,12 +53,12 @@ write_def $::env(PNR_DIR)/final.def
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners extracted
-set test_inputs [get_ports $test_ports]
-unset_case_analysis $test_inputs
+source [file join [file dirname [info script]] test_mode.tcl]
+free_test_inputs
 report_corners "extracted, test inputs free"
 report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -digits 3 > $output.hold_test.rpt
-set_case_analysis 0 $test_inputs
+hold_test_inputs
 report_clock_skew -digits 3
 report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 3 > $output.timing.rpt

@@ -34,11 +34,132 @@ report_channel_crossings $block
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $placement_density
 
+# RESET DISTRIBUTION
+# Design repair strings the loads of a reset synchronizer into chains of buffers, forty deep and
+# 6 ns long across the 2:3 die. Each reset net behind a synchronizer's bypass mux gets a tree by
+# location instead: the loads in groups of at most eight, each group under a buffer at its
+# centre, and the buffers grouped again up to the mux.
+proc location_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+# Buffers that synthesis put on a reset net come out first, so that the tree takes every load
+proc flatten_buffers {block net} {
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [llength $buffers]
+}
+
+proc build_location_tree {block net master limit prefix} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[location_of $iterm] $iterm]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $items] > $limit} {
+    set next {}
+    set index 0
+    foreach group [split_groups $items $limit] {
+      set name ${prefix}_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+      incr buffers
+    }
+    set items $next
+    incr level
+  }
+  return [list $level $buffers]
+}
+
+set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_*_reset_sync.stages\\\[1\\\]*} [$inst getName]]} {
+    lappend synchronizers $inst
+  }
+}
+foreach inst $synchronizers {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match "sg13g2_mux2_*" [[$gate getMaster] getName]]} {
+      continue
+    }
+    set root [[$gate findITerm X] getNet]
+    set removed [flatten_buffers $block $root]
+    set loads [llength [$root getITerms]]
+    set prefix "reset_tree_[regsub {^u_(\w+)_reset_sync.*} [$inst getName] {\1}]"
+    lassign [build_location_tree $block $root $tree_buffer 8 $prefix] levels buffers
+    puts "RESET TREE [$root getName] from [$inst getName]: [expr {$loads - 1}] loads, $removed buffers of synthesis out, $buffers buffers in $levels levels"
+  }
+}
+
 # REPAIR
 repair_tie_fanout [join $tie_high /]
 repair_tie_fanout [join $tie_low /]
+# Long wires get repeaters here, ahead of timing repair, which then sizes them. The weakest
+# buffer, which design repair takes for them, drove 800 um at 0.8 ns of slew, so it is kept out.
 estimate_parasitics -placement
-repair_design
+set_dont_use sg13g2_buf_1
+repair_design -max_wire_length $max_wire_length
+unset_dont_use sg13g2_buf_1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(placement)

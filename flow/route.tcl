@@ -153,13 +153,13 @@ puts [format "ROUTE floor of placement and tree %.3f ns, repair on global routes
 # so capacitance and slew keep that much in hand
 set electrical_margin 15
 global_route -start_incremental
-repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
+repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $global_route_target
 repair_timing -hold -hold_margin $hold_margin
-set test_inputs [get_ports $test_ports]
-unset_case_analysis $test_inputs
+source [file join [file dirname [info script]] test_mode.tcl]
+free_test_inputs
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 $test_inputs
+hold_test_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -178,6 +178,8 @@ check_placement -verbose
 set_dont_use $diode_cell
 
 # DETAILED ROUTE
+# Global routes are done with the estimates, so extraction takes the technology's via values from here
+apply_extraction_vias
 # The time limit leaves room for fill, extraction and the GDS within one working session
 set_thread_count 8
 detailed_route \
@@ -194,10 +196,10 @@ detailed_route \
 # The test inputs stay free through it, so that shift paths keep their hold repair. The
 # repair command is the router's own, not OpenROAD's, so it is sourced from the tools folder.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-unset_case_analysis $test_inputs
+free_test_inputs
 source $::env(ROUTED_REPAIR)
 report_corners "extracted, test inputs free"
-set_case_analysis 0 $test_inputs
+hold_test_inputs
 report_corners extracted
 
 # Extraction drops the router's metal patches, so a last pass restores them before the checks

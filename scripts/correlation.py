@@ -165,6 +165,7 @@ puts "TIMING DONE"
 """
 
 EXTRACT_TCL = """\
+apply_extraction_vias
 extract_parasitics -ext_model_file {rules}
 write_spef {work}/extracted.spef
 read_spef {work}/extracted.spef"""

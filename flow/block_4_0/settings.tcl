@@ -37,6 +37,9 @@ set read_register_strip 50
 
 # PLACEMENT
 set placement_density 0.60
+# A 2:3 die has nets of 4 mm between the bands, which design repair left unbuffered: their slew
+# at sign-off's extraction broke the limits by up to 20%
+set max_wire_length 800  ;# um
 
 # SCAN
 # Chains by clock port, in chain order. Spare flops stay off the chains.
@@ -45,10 +48,12 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set test_ports {scan_en scan_mode}
+set reset_ports {core_rst_n core_clk fabric_rst_n fabric_clk}  ;# and the clock of each
 
 # CLOCK TREE
 set clock_ports {core_clk fabric_clk}
 set sram_clock_lead 1.30  ;# ns at the slow corner
 
-# Share of each layer in the clock wire, which weights the clock wire estimate of the set-up
-set clock_wire_share {Metal2 0.128 Metal3 0.129 Metal4 0.336 Metal5 0.390 TopMetal1 0.017}
+# Share of each layer in the routed clock wire of the first 2:3 layout (1,356 mm), which weights
+# the clock wire estimate of the set-up
+set clock_wire_share {Metal2 0.096 Metal3 0.099 Metal4 0.296 Metal5 0.482 TopMetal1 0.028}

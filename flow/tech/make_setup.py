@@ -237,6 +237,20 @@ def layer_rc(tech_lef, platform, clock_wire_share):
     return rc, sources, vias, wires, names[low:high + 1]
 
 
+def cut_resistances(tech_lef):
+    """Ohms a cut of each cut layer, from the technology LEF's layer definitions."""
+    cuts = {}
+    for name, body in re.findall(r"^LAYER\s+(\w+)\s*\n(.*?)^END\s+\1", read(tech_lef), re.M | re.S):
+        if re.search(r"^\s*TYPE\s+CUT\s*;", body, re.M):
+            resistance = re.search(r"^\s*RESISTANCE\s+([\d.]+)\s*;", body, re.M)
+            if not resistance:
+                fail(f"cut layer {name} of {tech_lef} has no resistance")
+            cuts[name] = float(resistance.group(1))
+    if not cuts:
+        fail(f"no cut layer in {tech_lef}")
+    return cuts
+
+
 def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
@@ -379,6 +393,16 @@ def main():
         resistance, capacitance = wires[kind]
         tcl.append(f"  set_wire_rc -{kind} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
     tcl.append("}")
+    tcl += ["", "# VIA RESISTANCE FOR EXTRACTION (ohm a cut)",
+            "# The estimates above set the platform's fitted via values on the technology, and extraction",
+            "# reads the technology's. Those are a tenth of the LEF's, which sign-off extracts with, and on",
+            "# 4 mm nets across the macro rows they halved the slew. Each stage that extracts puts the LEF's",
+            "# values back first.",
+            "proc apply_extraction_vias {} {",
+            f"  foreach {{layer ohms}} {{{' '.join(f'{name} {value:g}' for name, value in cut_resistances(tech_lef).items())}}} {{",
+            "    [[ord::get_db_tech] findLayer $layer] setResistance $ohms",
+            "  }",
+            "}"]
     (out / "setup.tcl").write_text("\n".join(tcl) + "\n")
 
     mk = [f"# {stamp}", "", "# KIT FILES", f"TECH_LEF := {tech_lef}", f"CELL_LEF := {cell_lef}",
