@@ -25,9 +25,11 @@ CORNERS = {
 #   hold 0.6 ns, which keeps the routed and extracted slack within that of the placed estimate.
 # - Detailed routing came out 20 to 45 ps better than global routing on average. Global route
 #   holds 0.05 ns for single paths on the crossbar nets, where estimate and extraction part first.
-# - Detailed route holds 0.10 ns. The router's extraction read 0.07 ns (release 2.0) and 0.09 ns
-#   (release 1.0) above the sign-off slack of the same layout, so its routed slack must cover that.
-SETUP_MARGIN = {"placement": 0.60, "clock_tree": 0.60, "global_route": 0.05, "detailed_route": 0.10}
+# - Detailed route holds 0.45 ns. The router's extraction read 0.07 to 0.09 ns above the sign-off
+#   slack of the same layout on the 3:2 outline, but 0.37 ns on the 2:3 outline, where the worst
+#   paths run weak drivers into millimetres of wire across the macro rows and the sign-off
+#   corner's higher RC slows them most.
+SETUP_MARGIN = {"placement": 0.60, "clock_tree": 0.60, "global_route": 0.05, "detailed_route": 0.45}
 
 # Hold repair starts after the tree. The SRAM inputs needed 0.1 ns on this kit, and 0.03 ns
 # left nothing at sign-off.
