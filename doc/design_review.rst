@@ -6,8 +6,9 @@ counts against the floorplan, timing budgets across boundaries and corners, the 
 power plans, and the design's own hazards. Each finding below gives its failing case, its
 severity, the fix in the design or the reason for none, and the test or run that covers it.
 S1 to S15 are serious and M1 to M14 minor. R1 to R3 are further cases found by reading the
-plan, and T1 is a case found by a test after the RTL freeze. The release 3.1 plan was reviewed
-the same way, and its findings are in a table of their own at the end, with IDs of their own. A test=NAME entry is a run of
+plan, and T1 is a case found by a test after the RTL freeze. The plans of releases 3.1, 3.2 and
+4.0 were reviewed the same way, and their findings are in tables of their own at the end, with
+IDs of their own. A test=NAME entry is a run of
 the testbench, and every run passes at LANES = 4, 8 and 9. A sign-off entry names the run
 record in runs/. A cover entry marked not run has not been run yet. A later change of the
 architecture is checked the same way and added here.
@@ -285,4 +286,79 @@ block, the stream units, the bench's status monitor, the spare map and release 3
 |      | RESULT that never leaves.            |          | cycle, since the core sees it only     |                              |
 |      |                                      |          | through its synchronizer; the          |                              |
 |      |                                      |          | specification says so.                 |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+
+
+Release 4.0 (the derivative for the next chip)
+----------------------------------------------
+
+The plan of release 4.0 was read against the chip's slot and edges, the 3.x floorplan and its
+band records, the hand-off stage and its read-back, the shift constraints, release 3.1's spare
+stage, the scan stitching and the sign-off command's notes. W1 to W4 are serious and W5 to W9
+minor.
+
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                   |
++======+======================================+==========+========================================+==============================+
+| W1   | The first draft asked for the        | serious  | The abstract blocks Metal1 to          | ``make handoff`` on 4.0 with |
+|      | keep-out to be blocked up to Metal5  |          | TopMetal1 over the die and leaves the  | the abstract read back in a  |
+|      | in the abstract. The keep-out is the |          | keep-out open below TopMetal1.         | session of its own (not run) |
+|      | chip's, for its ring oscillators and |          | TopMetal1 stays blocked, because the   |                              |
+|      | their routing below TopMetal1, and   |          | block's straps cross it. The blockages |                              |
+|      | the hand-off's check of the abstract |          | stay in the block's database, and the  |                              |
+|      | stops on a keep-out that is blocked. |          | read-back takes the keep-out corner    |                              |
+|      |                                      |          | and the pin edge from the settings.    |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W2   | The shift constraints hold           | serious  | The shift views are written from a     | ``make handoff`` and ``make  |
+|      | ``scan_en`` by case analysis, so no  |          | view-only copy of the shift            | compare-views`` on 4.0 (not  |
+|      | view written from them has an arc on |          | constraints without the case analysis  | run)                         |
+|      | ``scan_en``. The view comparison     |          | on ``scan_en``, and sign-off's shift   |                              |
+|      | asked for equal arcs and compared    |          | mode stays as it is. The comparison    |                              |
+|      | die size and pin shapes, which       |          | wants every arc of 3.2 and allows      |                              |
+|      | differ on a new outline by design. A |          | exactly the arcs of ``scan_en`` as     |                              |
+|      | derate in the views would be applied |          | added, compares port names and         |                              |
+|      | twice, since the chip applies its    |          | directions and not the shapes or the   |                              |
+|      | own OCV.                             |          | die, and checks port timing against    |                              |
+|      |                                      |          | the budgets. The views carry no        |                              |
+|      |                                      |          | derate.                                |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W3   | The first sketch had a middle region | serious  | Six rows of two macros flush with the  | the trial placement's band   |
+|      | of 1 mm x 2.33 mm. The lanes hold    |          | core's east edge, a middle region of   | densities (46.6% to 55.3%),  |
+|      | about two thirds of the cells        |          | 1,396.4 um across the whole core       | congestion map and worst     |
+|      | (21,915 of 30,181 scan flops in      |          | width for the lanes, the crossbar,     | paths, recorded before       |
+|      | 3.0), so that region would be about  |          | ``pivot_unit`` and ``factor_seq``,     | detailed routing (run record |
+|      | 100% full against the 70% band       |          | and the row of the schedule and index  | *Release 4.0*, section Trial |
+|      | limit.                               |          | banks west of the keep-out.            | placement)                   |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W4   | Release 3.1's spare stage hangs each | serious  | The spare modules are placed fixed     | the scan check (16 chains,   |
+|      | module's flops on a leaf buffer fed  |          | after the floorplan with their flops'  | spare flops off them), the   |
+|      | from an existing tree net, and no    |          | clock pins on the clock port's net, so | spare spacing on the final   |
+|      | tree net exists before the tree.     |          | the tree builds their leaves, and the  | layout, and sign-off's       |
+|      | Stitching after the first placement  |          | scan stitching leaves out every flop   | structure and clock checks   |
+|      | would stitch the spare flops and     |          | with the spare signature.              | (not run)                    |
+|      | lose their signature.                |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W5   | The plan's core width and its die    | minor    | The die is set on the grid exactly,    | ``make check-floorplan``     |
+|      | estimate disagreed.                  |          | 2,368.80 x 3,553.20 um.                | (outline ratio, width and    |
+|      |                                      |          |                                        | height against the slot)     |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W6   | The clock wire share and the SRAM    | minor    | Both are fitted again after the first  | ``make correlation`` on 4.0, |
+|      | clock lead were fitted on the 3:2    |          | 2:3 route, before the correlation and  | stage margins on both        |
+|      | layout.                              |          | the stage margins are judged.          | extractions (not run)        |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W7   | The copy of the lock, the merge of   | minor    | The first landing carries all three    | ``make release-3.0``,        |
+|      | 3.2's function and the move of       |          | together.                              | ``release-3.1`` and          |
+|      | releases 3.0 to 3.2 into an older    |          |                                        | ``release-3.2`` with the     |
+|      | tree depend on each other, and a     |          |                                        | byte checks of their final   |
+|      | landing with only one of them leaves |          |                                        | DEFs, and sign-off's lock    |
+|      | the lock or those releases broken.   |          |                                        | check on the merged bench    |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W8   | Release 2.0's make in an older tree  | minor    | Targets that reach into an older       | ``make release-3.0-signoff`` |
+|      | reaches into that tree's history,    |          | tree's history take it from the        | (its frozen check starts     |
+|      | which a tree written out from one    |          | mainline's checkout.                   | from release 2.0)            |
+|      | commit does not have.                |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W9   | The whole sign-off of 3.2 peaked at  | minor    | It runs with the machine to itself, at | the first whole sign-off of  |
+|      | 46,229 MiB of 48 GiB.                |          | a job count chosen from the first      | 4.0 and its peak memory (not |
+|      |                                      |          | run's memory, and is never split.      | run)                         |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+

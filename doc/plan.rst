@@ -859,3 +859,246 @@ the resets across the rise and caught every hand mutant of the changed line. The
 sweep found that a beat in the output FIFO's write stage is written despite a core reset, which
 the specification now says. ``make signoff`` gave SIGNOFF PASS with ``--record`` in a clean clone
 (run record *Release 3.2*).
+
+Release 4.0: the derivative for the next chip, a 2:3 outline with its ports on the west edge
+--------------------------------------------------------------------------------------------
+
+The next chip gives the block a slot of 2,420 x 3,630 um, taller than it is wide. The stream
+interconnect, the clocks, the resets, the status synchronizers and the scan routing all arrive
+from the west, and the chip's process-monitor ring oscillators sit at the block's southeast
+corner. Release 4.0 is the block for that chip. It has the function of release 3.2
+(``status_step_done`` held as a level) at the speed grade of release 3.0 (``core_clk`` at
+7.14 ns), and it keeps the port budgets, the step (at most 9,185 cycles on the bench), the
+workload power (at most 90 mW) and the idle bar (12 mW) of the 3.x releases. Only the layout is
+new.
+
+It is the first layout that the flow makes as the SG13G2 default on an outline it was not tuned
+on. The derivative therefore supplies its own block files (``flow/block_4_0``: settings,
+floorplan, bands, spares and power grid) and changes a shared stage only for a reason that the
+outline gives. Each such change is listed with its reason in the layout flow (section Changes
+for release 4.0).
+
+Outline
+~~~~~~~
+
+A 2:3 die on the 0.48 um site and the 3.78 um row grid comes in steps of 10.08 x 15.12 um. We
+measure utilization as in section Floorplan, now with the spare modules in: standard cells
+(spares, scan flops, tree and repair buffers included) plus macros, over the core less the
+keep-out.
+
+==============================  ===============================================================
+Die (width x height)            2,368.80 x 3,553.20 um (2:3), origin at the lower-left corner
+Die area                        8.417 mm2, within the slot's 8.785 mm2
+Core                            inset 10.08 um east and west, 11.34 um north and south
+Core area less the keep-out     8,208,232 um2
+Utilization, floorplan          61.0%, expected from the netlist
+Utilization, trial placement    62.5% (cells 3,232,713 um2, macros 1,900,206 um2)
+==============================  ===============================================================
+
+The outline was fixed after the trial placement.
+
+Keep-out
+~~~~~~~~
+
+The ring oscillators take the square of 300 x 300 um at the southeast corner (x from 2,068.80
+to 2,368.80 um, y from 0 to 300 um). It holds no cells, no rails and no routing below TopMetal1.
+The floorplan cuts the rows there, covers it with a placement blockage and draws obstructions
+on Metal1 to TopVia1 into the block's database. Those obstructions stay in the database, and
+the abstract opens the corner to the chip below TopMetal1 (see Hand-off below).
+
+Macro rows and the vertical budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a 2:3 die height is the scarce dimension, so the twelve 512x64 macros (784.48 x 191.34 um
+each) stand in six rows of two, flush with the core's east edge at x = 768.96 and 1,573.92 um.
+They stay unrotated, R0 with the pins on the south edge and MX with the pins on the north edge.
+With 10.08 um halos, and 11.34 um between the macros of a back-to-back pair, the stacks take
+about 1,231 um of the core's height and leave 2,299 um for the logic. From north to south:
+
+=====  ============  ======  ==================================  ===================
+Row    y (um)        Orient  Macros                              Pins face
+=====  ============  ======  ==================================  ===================
+A      3,349.08      R0      ``u_const_bank_0``, ``_1``          north band
+B      2,682.36      MX      ``u_factor_bank_0``, ``_1``         north band
+C      2,479.68      R0      ``u_factor_bank_2``, ``_3``         middle region
+D      871.74        MX      ``u_factor_bank_4``, ``_5``         middle region
+E      669.06        R0      ``u_factor_bank_6``, ``_7``         south band
+F      11.34         MX      ``u_sched_bank``, ``u_index_bank``  south band
+=====  ============  ======  ==================================  ===================
+
+Rows B and C stand back to back, and so do rows D and E. Row F sits at the south edge with its
+macros at x = 468.96 and 1,273.92 um, west of the keep-out rather than above it, which saves the
+keep-out's height. The logic regions between the rows are:
+
+==================  ==========  ========================  =========================================
+Region              Height      y (um)                    Contents
+==================  ==========  ========================  =========================================
+North band          455.2 um    between rows B and A      ``assembly``, ``config_store`` and the
+                                                          crossbar's far registers
+Middle region       1,396.4 um  1,073.2 to 2,469.6        the four lanes, ``operand_xbar``,
+                                                          ``pivot_unit`` and ``factor_seq``, across
+                                                          the whole core width
+South band          446.2 um    between rows F and E      faces the pins of rows E and F
+==================  ==========  ========================  =========================================
+
+No macro divides the middle region, so the pivot broadcast crosses no macro and the pivot
+chain keeps its 16 cycles with no stage added. The farthest lane is about 1.9 mm from the far
+end of ``pivot_unit``, and the broadcast's registered stages are timed against that span at the
+trial placement.
+
+The west column, 748.8 um wide (x from 10.08 to 758.88 um), holds the port field,
+``stream_rx``, ``stream_tx``, the status registers, the synchronizers and ``solve_seq``. The two
+256x32 macros (416.64 x 118.78 um) stand back to back at its east side (x = 332.16 um), beside
+rows B and C. ``u_sol_bank`` is R0 at y = 2,551.50 um, with its pins south towards
+``solve_seq`` and the stream units, and ``u_rhs_bank`` is MX at y = 2,681.62 um, with its pins
+north towards ``assembly`` in the north band. Each SRAM's read registers are held in a 50 um
+strip along its pin edge, as before.
+
+Every net between the north band and the middle region, and between the middle region and the
+south band, passes a pair of factor rows, and since the rows are flush with the east edge it
+does so in the west column. The placement stage counts those nets against the column's
+vertical tracks (``flow/block_4_0/bands.tcl``). TopMetal1 over the macros adds to them.
+
+Pins
+~~~~
+
+All 195 signal pins are on the west edge on Metal3, 0.72 x 0.20 um each, on every fourth Metal3
+track (a pitch of 1.68 um). They form one group per interface, 20.16 um apart, from south to
+north ``s_axis_*``, ``fabric_clk`` and ``fabric_rst_n``, ``m_axis_*``, ``core_clk`` and
+``core_rst_n``, ``status_*`` and ``scan_*``, and the field is centred on the middle region. No
+pin is on another edge. The floorplan script places the pins from this rule, in sorted name
+order within each group, and no pin table is kept. The pin centres are listed in the
+integration notes (section Outline and pins).
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the 3.x releases relative to the core: Metal1 rails, Metal4 straps of
+1.2 um at a 30.24 um pitch, Metal5 straps of 2.2 um at 60.48 um, and TopMetal1 straps of 6.0 um
+at 120.96 um with an offset of 40.32 um, which are the block's supply pins. Over the macros the
+SRAM grid adds Metal5 straps of 2.2 um at 20.16 um. We assume the chip's TopMetal2 pairs run
+east to west over the block every 200 um, VDD at y = 80 + 200k um and VSS at y = 180 + 200k um,
+as in section Power grid. The supply feed points of sign-off's ``[power]`` table are generated
+again from the routed layout (``make power-sources``).
+
+Spare cells
+~~~~~~~~~~~
+
+A new layout has no earlier closure to protect, so the spares are placed with the design rather
+than added by an ECO on a routed database. The module is release 3.1's (section Spare cells
+(release 3.1)) without its own clock leaf buffer, 24 cells: 3 scan flops ``sg13g2_sdfrbpq_1``,
+2 NAND2, 2 NOR2, one each of A21OI, O21AI, XOR2 and MUX2, 2 ``inv_1``, one ``inv_4``,
+``buf_2`` and ``buf_8``, 2 antenna diodes, one TIEHI and 5 TIELO.
+
+* The modules are placed fixed on a 230 um square grid over the core right after the floorplan,
+  before the design is placed, and count in utilization.
+* A grid point on a macro, its halo or the keep-out takes the nearest free sites up to half a
+  pitch away, unless a module already stands within 115 um.
+* The flops' clock pins join the clock port's net, so the tree builds their leaves. Modules in
+  the west column within 150 um of the span of the stream and fabric pins are on
+  ``fabric_clk``, and all others on ``core_clk``.
+* Scan stitching leaves out every flop with the spare signature (scan data and scan enable on
+  ties, output open), so the spare flops stay off the 16 chains.
+
+That gives 143 modules (3,432 cells), 131 on ``core_clk`` and 12 on ``fabric_clk``, and 429
+spare flops off the chains. The target stays that every logic cell has every spare type within
+300 um on the final layout. The spare map is generated from release 4.0.
+
+Cell library revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 showed that the stages read the kit's cell library (revision 0.1.4) while sign-off
+reads the platform's copy (0.1.3). Release 3.2 timed +0.339 ns with 0.1.3 and +0.219 ns with
+0.1.4. In release 4.0 every stage from placement on times and repairs at four corners, the
+slow and fast corner of each revision, with setup at both slow corners and hold at both fast
+ones. The final layout is timed on sign-off's parasitics with each revision in ``func`` and
+``shift`` (``make library-revision``), and setup and hold must be at or above zero in all of
+them.
+
+Settings fitted on the 3:2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock wire share per layer and the SRAM clock lead of 1.30 ns were fitted on the 3:2 layout
+(sections Stage margins and Speed grade (release 3.0)). The trial placement uses them as they
+are. Both are fitted again after the first 2:3 route, before the correlation and the stage
+margins are judged.
+
+Hand-off
+~~~~~~~~
+
+* The abstract has every signal pin on the west edge and blocks Metal1 to TopMetal1 over the
+  die except the keep-out, which stays open below TopMetal1. TopMetal1 stays blocked there
+  because the block's straps cross it. The keep-out's blockages stay in the block's own
+  database.
+* The abstract is read back in a session of its own, which takes the keep-out corner and the pin
+  edge from the settings.
+* The Liberty views are written per mode and corner with sign-off's cell library revision
+  (0.1.3) and no derate, since the chip applies its own OCV. Each view comes from a session of
+  its own with one corner loaded.
+* The shift views are written from a view-only copy of the shift constraints without the case
+  analysis on ``scan_en`` (``scan_mode`` stays at 1), so they carry the arcs of ``scan_en`` as
+  well as those of ``scan_in``. Sign-off's shift mode is unchanged.
+* ``make compare-views`` compares the views with release 3.2's. The port names and directions
+  must be the same, every arc of 3.2 must be present, the added arcs must be exactly those of
+  ``scan_en``, and the port timing must be within budget. Pin shapes and die size differ by
+  design and are not compared.
+
+Sources and releases
+~~~~~~~~~~~~~~~~~~~~
+
+The mainline takes release 3.2's function. The change patch's RTL, interface specification,
+bench and bench notes are merged, so the mainline's bench equals the locked bench. Releases
+3.0, 3.1 and 3.2 are rebuilt byte for byte from the whole tree of commit ae6f41d, the last
+before the merge, by ``make release-3.0``, ``release-3.1`` and ``release-3.2``, and ``make gds``
+builds release 4.0. A target that reaches into an older tree's history takes it from the
+mainline's checkout.
+
+Checks
+~~~~~~
+
+The sign-off configuration of release 4.0 includes its limits: release 3.0's clocks, port
+budgets, step, power, IR drop, layers and cells, and a die area of at most the slot's
+8,784,600 um2. Its ``[frozen]`` table starts at release 3.2's final layout and keeps the ports.
+The project's own checks are:
+
+===========================  ================================================================
+Check                        What it looks at
+===========================  ================================================================
+Outline                      the 2:3 ratio, and the width and height against the slot
+Utilization                  cells and macros over the core less the keep-out, as in Outline
+Ports                        every signal pin on the west edge
+Keep-out                     nothing drawn below TopMetal1 in the southeast corner
+Spare spacing                every spare type within 300 um of every logic cell
+Scan                         the 16 chains shifting at 25 MHz, with the spare flops off them
+Four-state                   no unknown output after reset
+Idle power                   the idle bar of 12 mW
+Library revisions            setup and hold at or above zero with both revisions
+Correlation                  the 2,000 worst paths and the stage margins on both extractions
+Hand-off views               each view read back
+View comparison              release 3.2's views, as in Hand-off above
+===========================  ================================================================
+
+The whole sign-off of release 3.2 peaked at 46,229 MiB of the machine's 48 GiB. It therefore
+runs with the machine to itself and a job count chosen from the first run's memory, and it is
+never split.
+
+Status
+~~~~~~
+
+The trial placement read 62.5% utilization and these loads:
+
+===============================  ========
+Region                           Load
+===============================  ========
+North band                       46.6%
+Middle region                    55.3%
+South band                       47.8%
+West column, north part          53.0%
+West column, south part          53.8%
+===============================  ========
+
+Every load is the region's cells over its free rows and stays under the 70% limit. 653 nets
+cross the upper factor rows and 700 the lower ones, against 3,162 vertical Metal2 and Metal4
+tracks in the west column. Setup reads +0.869 ns with ideal clocks, so the 0.60 ns placement
+margin is in hand. The routed layout, its hand-off views and its sign-off have not been made
+yet.

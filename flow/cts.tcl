@@ -77,10 +77,6 @@ puts "CLOCK NETS mended: $mended"
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# Repair from the tree on holds slew to the block's own limit, well under Liberty's 2.5 ns,
-# because weak drivers on millimetres of wire read up to 0.5 ns slower at sign-off's slow corner
-# than on the router's extraction
-set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 

@@ -16,10 +16,6 @@ apply_wire_estimates
 apply_extraction_vias
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# Repair from the tree on holds slew to the block's own limit, well under Liberty's 2.5 ns,
-# because weak drivers on millimetres of wire read up to 0.5 ns slower at sign-off's slow corner
-# than on the router's extraction
-set_max_transition $repair_max_slew [current_design]
 set_dont_use $dont_use(detailed_route)
 
 set block [ord::get_db_block]

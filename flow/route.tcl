@@ -13,10 +13,6 @@ read_db $::env(PNR_DIR)/4_cts.odb
 apply_wire_estimates
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# Repair from the tree on holds slew to the block's own limit, well under Liberty's 2.5 ns,
-# because weak drivers on millimetres of wire read up to 0.5 ns slower at sign-off's slow corner
-# than on the router's extraction
-set_max_transition $repair_max_slew [current_design]
 set_dont_use $dont_use(global_route)
 
 set db [ord::get_db]

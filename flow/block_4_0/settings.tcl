@@ -40,9 +40,6 @@ set placement_density 0.60
 # A 2:3 die has nets of 4 mm between the bands, which design repair left unbuffered: their slew
 # at sign-off's extraction broke the limits by up to 20%
 set max_wire_length 800  ;# um
-# From the clock tree on, repair holds every net under this slew (ns). Liberty allows 2.5 ns, and
-# nets near 1.4 ns on the 2:3 layout lost 0.5 ns more at sign-off than the router read.
-set repair_max_slew 0.8
 
 # SCAN
 # Chains by clock port, in chain order. Spare flops stay off the chains.

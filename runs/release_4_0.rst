@@ -1,0 +1,188 @@
+Release 4.0: the derivative on a 2:3 outline
+=============================================
+
+Release 4.0 is the block for the next chip: release 3.2's function at release 3.0's speed grade
+(``core_clk`` 7.14 ns), laid out anew on a 2,368.80 x 3,553.20 um die with every port on the west
+edge and the keep-out at the southeast corner. The mainline builds it (``make gds``) from its own
+block files in ``flow/block_4_0`` and signs it against ``signoff/whakatane_ldl_4_0.toml``. The
+plan's section on release 4.0 gives the floorplan and its reasons. This record gives the runs.
+
+The mainline
+------------
+
+The change patch of release 3.2 (RTL, interface specification, bench and bench notes) is merged,
+so the mainline's bench equals the locked one and ``signoff lock`` passes. Releases 3.0 to 3.2
+are rebuilt from the whole tree of ae6f41d. In a clean clone of 34103a7, ``make release-3.0``,
+``make release-3.1`` and ``make release-3.2`` each matched its signed final DEF byte for byte:
+
+=======  =========================  =========
+Release  Final DEF (sha256)         Time
+=======  =========================  =========
+3.0      ``2facae22...``            760 s
+3.1      ``4570ea09...``            424 s
+3.2      ``df69beb3...``            368 s
+=======  =========================  =========
+
+Floorplan
+---------
+
+The outline is the plan's grid-exact 2:3 die. The floorplan stage reported it as follows (run D,
+commit 9365a7f, ``floorplan.log``)::
+
+   FLOORPLAN cells 2576365 um2, scan growth 438504 um2, macros 1900206 um2
+   FLOORPLAN die 2368.80 x 3553.20 um, core less keep-out 8208232 um2, expected utilization 61.0%
+   FLOORPLAN west column 748.8 um wide, middle region 1073.2 to 2469.6 um (1396.4 um), south band 446.2 um, north band 455.2 um
+   SPARES 3432 cells in 143 modules, 131 on core_clk and 12 on fabric_clk
+
+Six rows of two 512x64 macros stand flush with the east edge, the middle region of 1,396.4 um
+holds the lanes, the crossbar, ``pivot_unit`` and ``factor_seq`` with no macro in it, and the
+195 pins lie on the west edge from y = 1,561.98 to 1,980.30 um, centred on that region. The spare
+modules are placed fixed on a 230 um grid before the design. Grid points on a macro, its halo or
+the keep-out either moved to the nearest free sites or, with a module already within 115 um,
+were left out.
+
+Trial placement
+---------------
+
+The trial placement of the first run fixed the outline. Its figures were the same in every run
+after it, since no later fix touched the floorplan (run D, ``place.log``):
+
+======================================  ===================================================
+Figure                                  Value
+======================================  ===================================================
+Utilization (plan's measure)            62.6% (cells 3,241,150 um2, macros 1,900,206 um2)
+North band                              46.6% of 725,687 um2 of rows
+Middle region                           55.5% of 3,292,239 um2 of rows
+South band                              47.6% of 682,340 um2 of rows
+West column beside the upper rows       53.1% of 676,481 um2 of rows
+West column beside the lower rows       53.8% of 726,307 um2 of rows
+Nets across the upper factor rows       653, against 3,162 vertical tracks in the west column
+Nets across the lower factor rows       700, against the same 3,162
+Spare flops off the scan chains         429
+Setup, ideal clocks                     +0.869 ns (placement margin 0.60 ns)
+======================================  ===================================================
+
+Every band stayed under 70%. Global routing found no overflow after its extra passes (6,195 gcell
+edges over the adjusted capacity, which keeps a reserve for the detailed router), and detailed
+routing ended with no DRC marker in every run. The layout picture of the placed design is
+``doc/layout.png``.
+
+The pivot broadcast and the SRAM reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No path of the pivot broadcast was among the worst at any stage. Its registered stages cross the
+middle region without a macro in the way, and the chain keeps its 16 cycles. The SRAM read paths
+held +0.80 ns at sign-off in run A with leads of 1.04 to 1.52 ns, against +0.88 ns on the macros'
+input paths. The two sides are balanced, so the lead of 1.30 ns stays (see Settings fitted
+again).
+
+Runs
+----
+
+Each run built the whole flow from synthesis. Sign-off figures are from ``signoff run ... --only
+slack,electrical`` on the run's final layout.
+
+===  ==========================================  =========  ==========  =========  ==========  ===========
+Run  Change                                      Router     Router      Sign-off   Sign-off    Electrical
+                                                 setup,     setup,      setup      hold
+                                                 0.1.4      0.1.3
+===  ==========================================  =========  ==========  =========  ==========  ===========
+A    first 2:3 layout (34103a7)                  +0.278     +0.383      +0.115     +0.017      30 slew pins
+C    reset trees, long-wire repeaters            +0.353     +0.508      +0.085     +0.122      25 slew pins
+D    extraction with the LEF's via values        +0.360     +0.540      +0.171     +0.135      pass
+E    routed repair aims 0.45 ns (router)         +0.456     +0.614      +0.183     +0.135      pass
+F    E with a 0.8 ns slew limit in repair        +0.464     +0.597      +0.209     +0.128      1 cap pin
+===  ==========================================  =========  ==========  =========  ==========  ===========
+
+Run B put long-wire repeaters into every design repair and let design repair take the weakest
+buffer for them. Placement then read +0.098 ns, on a scan output path through two
+``sg13g2_buf_1`` of 0.7 and 0.9 ns, and the run was stopped at routing.
+
+Run A
+~~~~~
+
+Sign-off failed electrical on 30 pins at up to 2.99 ns of slew (limit 2.507 ns) and on SRAM data
+inputs at the typical and fast corners. The worst setup path came from ``u_factor_bank_1``'s read
+register in the north band into lane 1's accumulators, and lost 2.2 ns in one gate behind a
+4.3 mm net (``net56968``, Metal5 and Metal4) driven by a single inverter. Shift-mode hold read
++0.017 ns from ``core_rst_n`` to the clear pin of ``u_core_reset_sync.stages[0]``, a removal check
+that the functional constraints leave out and so no stage repaired. The recovery paths from the
+core reset synchronizer ran through a chain of 40 buffers (3.2 to 9.1 ns) that design repair had
+built.
+
+Run C
+~~~~~
+
+The reset nets behind each synchronizer's bypass mux now get a tree by location in the placement
+stage: the buffers of synthesis come out, the loads go in groups of at most eight under a buffer
+at their centre, and the buffers are grouped again up to the mux (``RESET TREE _019403_ ...: 4817
+loads, 876 buffers of synthesis out, 1170 buffers in 4 levels``). Long wires get repeaters ahead
+of timing repair, with ``sg13g2_buf_1`` kept out. Hold repair and the counts also time the reset
+ports' removal as shift mode does (``flow/test_mode.tcl``). The clock tree stage then left setup
+at +0.625 ns, up from +0.276 ns.
+
+The routed slack rose, but sign-off's fell, and electrical still failed on 25 pins. On
+``net44913`` the router's extraction read 0.734 pF of wire and 1.70 ns of slew at
+``_212901_/B1``, sign-off's 0.800 pF and 3.09 ns. The capacitance agreed. The resistance did not:
+the stages call the wire estimates, which set the platform's fitted via resistance of 2 ohm a cut
+on the technology, and the router's extraction then read that value too, where the technology
+LEF and sign-off give 20 ohm. With the LEF's values the router's extraction read 2.79 ns on the
+same net.
+
+Run D
+~~~~~
+
+Each stage that extracts now puts the LEF's via values back first (``apply_extraction_vias``).
+Electrical passed, and setup at sign-off rose to +0.171 ns. The gap between the router's figure
+and sign-off's stayed 0.37 ns. The worst paths ran weak drivers into millimetres of wire between
+the north band and the middle region (``u_assembly.t_word[0]`` to the crossbar, through an
+``inv_1`` into 132 fF and a ``nand3_1`` into 100 fF at 1.36 ns of slew), where sign-off's slow
+corner, about a tenth above the router's RC, slows them most. With the kit's cell library
+(0.1.4) sign-off's parasitics gave -0.013 ns (``make library-revision``), and placement's +0.869 ns
+less its 0.60 ns margin asked for +0.269 ns.
+
+Run E
+~~~~~
+
+The set-up's detailed-route margin is now 0.45 ns, so the repair on extracted wires aims at
+0.45 ns on the router's extraction, where the 0.37 ns gap of run D would leave the 0.269 ns that
+placement asks for at sign-off. The router read +0.456 ns, sign-off +0.183 ns. The worst two
+paths at sign-off lost 0.52 and 0.43 ns against the router: ``cfg_data_q[45]`` into
+``u_const_bank_1``'s data input through eight weak stages at 0.5 to 1.4 ns of slew, and
+``u_factor_bank_6``'s read register to ``u_assembly.nonfinite`` across the die.
+
+Run F
+~~~~~
+
+The clock tree and routing stages held every net under 0.8 ns of slew (Liberty allows 2.5 ns),
+which on run E's routed layout were 8,249 pins. Sign-off read +0.209 ns of setup and +0.128 ns
+of hold, and failed electrical on one net: ``max_length45327`` (``sg13g2_buf_2``) drove 648 fF
+(limit 600) on a net that crosses the upper factor rows. The router read 579 fF there, inside
+Liberty's limit but over its own 15% margin; its repair on extracted wires had ended short of
+its target with every round spent on the new slew limit. The ECO stage, which took the slew
+limit too at first, made setup worse in three rounds (82 ends failing). The tree stage left
++0.527 ns, under its 0.60 ns margin, where run E's had +0.625 ns.
+
+The gain at sign-off was 0.026 ns against one more stage-margin miss and an electrical failure,
+so the slew limit was taken back, and the release is run E's flow. Run G (the limit at the tree
+and global route only) was stopped for lack of time.
+
+Stage margins
+~~~~~~~~~~~~~
+
+``make correlation`` on run F (the same placement as run E) judged the stages on sign-off's
+parasitics::
+
+   MARGINS routed WNS 0.464 ns on the router's extraction (final.log), 0.209 ns on sign-off's parasitics, judged on 0.209 ns
+   stage                WNS  margin  held    drop within
+   placement          0.869    0.60   yes   0.660     NO
+   clock_tree         0.527    0.60    NO   0.318    yes
+   global_route      -0.745    0.05    NO  -0.954    yes
+   detailed_route     0.464    0.45   yes   0.255    yes
+
+Two misses stay on run E's flow: the routed slack at sign-off lies more than 0.60 ns below the
+placement estimate, and global routing ends under its own 0.05 ns (its estimate reads 0.6 to
+1 ns below the extracted figure on this outline, on nets that pass the factor rows). They are
+listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits them is the floorplan's
+split of the logic into bands on both sides of the factor rows, with nets between them that
+the placer times as straight wires.

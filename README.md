@@ -5,38 +5,41 @@ Newton step of the host's interior-point controller it assembles the barrier-wei
 matrix on a fixed band pattern (order up to 256), factors it as L D L^T in FP32 with the
 right-hand side folded in, solves for the search direction and returns it with a pivot report.
 Packets arrive and leave on two 64-bit AXI4-Stream ports on `fabric_clk` (100 MHz), and the
-arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It is one flat block on IHP SG13G2 with four update
-lanes and 14 SRAMs. The current release is 3.2, in which `status_step_done` is a level.
+arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It is one flat block
+on IHP SG13G2 with four update lanes and 14 SRAMs. The current release is 4.0, the block for the
+next chip: release 3.2's function (`status_step_done` as a level) on a 2:3 outline of
+2,368.80 x 3,553.20 um with every port on the west edge and the keep-out at the southeast corner.
 
-![Placed layout](doc/layout.png)
+![Release 4.0 placed](doc/layout.png) ![Release 4.0 final](doc/layout_final.png)
 
-The picture is release 3.0's placed design before the clock tree (layout of commit 0e5ef89):
-SRAMs in blue, the northeast keep-out in dark blue, every pin on the south edge. Release 3.1
-keeps that placement and adds 107 spare modules and six buffers in sites that fillers held
-(green below, final layout of commit 3318fd5, `make SPARES=1 runs/spares_3_1.png`). Release 3.2
-changes only wires and vias of that layout, so both pictures stand for it too.
-
-![Release 3.1 with its added cells](runs/spares_3_1.png)
+The pictures are release 4.0's placed design before the clock tree and its final layout
+({PICTURE_RUN}): SRAMs in blue, the southeast keep-out in dark blue, the 143 spare modules among
+the cells, every pin on the west edge. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
+the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows release 3.1).
 
 ## Releases
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 3.2 | mainline (`make LEVEL=1 gds`): 3.1's sources with `eco/step_done_level.patch` on a copy, flow of 1d16a4d, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
-| 3.1 | mainline (`make SPARES=1 gds`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
-| 3.0 | plain build (`make gds`, `make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
+| 4.0 | mainline (`make gds`), «COMMIT» | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design; final DEF «DEF» | «VERDICT» | «FIGURES» |
+| 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
+| 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
+| 3.0 | tree of ae6f41d (`make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
 | 2.0 | eec0d44 (`make release-2.0`), RTL frozen at 747be51, layout of d117515 | new layout of the function of 1.1 with clock gates, on 1.0's outline, pins and pin order; final DEF ade0a431... | **SIGNOFF PASS** with `--release`, 31 checks pass; recorded run 29 pass, goals stopped on a configuration formula since removed | setup +0.387 ns, hold +0.345/+0.109 ns, 67.06 mW, idle 4.99 mW, 22,806 nJ a workload, IR 0.083%, mutants 26 of 30 |
 | 1.0 | 3e1a4bf, clean clone | signed layout, final DEF 39282d08... | SIGNOFF OPEN, 28 pass, open: mutants (25 of 30, bar 26); `--release`: FAIL on mutants | setup +0.693 ns, hold +0.366/+0.120 ns, 119.0 mW, IR 0.068% |
 | 1.1 | bdf4abe, working build (layout equal to a clean clone's) | final DEF 5c0335ee..., ECO on 1.0's routed database: 42 cells added, 0 moved, removed or resized, 199 nets rerouted | **SIGNOFF PASS**, 30 checks pass; `--release`: SIGNOFF PASS, 31 pass | setup +0.693 ns, hold +0.366/+0.120 ns, 119.1 mW, IR 0.068%, mutants 26 of 30 |
 
 ### Sources of each release
 
-The mainline's sources are those of release 3.1, and release 3.2 is built from them with its
-change patch (`make LEVEL=1 gds`, into `build/level`): the patch goes onto a copy of the sources,
-and the metal-only stage works on release 3.1's final database. A plain build (`make gds`, into `build/pnr`) is release 3.0 and
-writes its signed final DEF byte for byte (`make release-3.0` checks it; a clean clone of
-3318fd5 did too), and `make SPARES=1 gds` adds release 3.1's ECO stages on that database in
-`build/spare` (`make release-3.1` checks its DEF, 4570ea09...). Release 2.0 is rebuilt from the tree of commit eec0d44 (`make release-2.0`). The
+The mainline's sources are those of release 4.0: release 3.2's function, with its change patch
+merged into the RTL, interface specification and bench (the bench equals the locked one), and
+release 4.0's layout flow, which `make gds` runs into `build/pnr`. Releases 3.0, 3.1 and 3.2 are
+rebuilt from the whole tree of ae6f41d, the last commit before the merge: `make release-3.0`,
+`make release-3.1` and `make release-3.2` write that tree into `build/release_3` and run its
+`make gds`, `make SPARES=1 gds` and `make LEVEL=1 gds`, each checking its final DEF byte for
+byte (2facae22..., 4570ea09..., df69beb3...). In a clean clone of 34103a7 the three matched in
+760, 424 and 368 s (1,552 s in all, `runs/release_4_0.rst`). The tree's make gets this clone's
+history for its own release-2.0 target, and none of the outer make's command-line variables. Release 2.0 is rebuilt from the tree of commit eec0d44 (`make release-2.0`). The
 mainline holds the function of release 1.1. Releases 1.0 and 1.1 are
 rebuilt from the whole tree of commit 90cf855, the last before the mainline took that function:
 `make release-1.0` writes that tree into `build/released` and runs its `make gds` there, and
@@ -48,7 +51,46 @@ signed final DEFs byte for byte (run `released_rebuild`). `make release-signoff`
 sign-off and own checks in that tree. Their configurations (`signoff/whakatane_ldl.toml` and
 `signoff/whakatane_ldl_1_1.toml`) are in that tree, and their rows stay in `runs/signoff.csv`.
 
+### Release 4.0
+
+Release 4.0 is the block for the next chip of the family: release 3.2's function at release
+3.0's speed grade, laid out anew by the flow on the chip's slot of 2,420 x 3,630 um. What the
+derivative supplies is its own block folder (`flow/block_4_0`), and each change to a shared
+stage is listed with its reason in the layout flow notes (`doc/flow.rst`, section Changes for
+release 4.0). The plan's section on release 4.0 derives the floorplan, and `runs/release_4_0.rst`
+records the runs.
+
+- Floorplan: a 2:3 die of 2,368.80 x 3,553.20 um (8.417 mm2, slot 8.785 mm2). Six rows of two
+  512x64 SRAMs stand flush with the east edge around a middle region of 1,396 um that holds the
+  lanes, the crossbar, `pivot_unit` and `factor_seq` with no macro in it; a west column of
+  749 um holds the stream units, status, synchronizers and `solve_seq`, with the two 256x32
+  macros at its east side. All 195 pins are on the west edge on Metal3, grouped by interface
+  from south to north, and the 300 x 300 um keep-out is at the southeast corner, open below
+  TopMetal1 in the abstract.
+- Trial placement: utilization 62.6% with the spare modules in (plan's measure), bands 46.6 to
+  55.5% (limit 70%), setup +0.869 ns with ideal clocks; 653 and 700 nets cross the two factor
+  row pairs against 3,162 vertical tracks in the west column.
+- Spares: 143 modules of release 3.1's kind (3,432 cells) placed fixed on a 230 um grid before
+  the design, flops clocked from the clock ports (131 modules on `core_clk`, 12 on `fabric_clk`)
+  and left off the 16 chains (429 flops); every type within «SPARE_MAX» um of every logic cell
+  (limit 300).
+- Closure: the reset nets got trees by location (design repair had chained 40 buffers over
+  6 ns); long wires get repeaters before timing repair; the routed stages extract with the
+  technology LEF's via resistances (the estimates' fitted 2 ohm a cut had halved the slew of
+  4 mm nets); hold repair also times the reset ports' removal as shift mode does; the clock tree
+  and global-route repairs hold nets under 0.8 ns of slew; the repair on extracted wires aims at
+  0.45 ns. Clock wire shares were refitted on the first 2:3 route; the SRAM clock lead of
+  1.30 ns stayed, since read and write paths came out balanced.
+- Libraries: every stage from placement on times and repairs at the slow and fast corners of
+  both cell library revisions, the kit's (0.1.4) and sign-off's (0.1.3).
+- Sign-off: «SIGNOFF_LINE»
+
+Open for release 4.0: «OPEN40»
+
 ### Release 3.2
+
+Built from the tree of ae6f41d since release 4.0 (`make release-3.2`); the text below describes
+that tree.
 
 Release 3.2 holds `status_step_done` as a level instead of a one-cycle pulse: it rises one core
 cycle after the last RESULT beat is written into the output FIFO, falls where `status_busy`
@@ -102,6 +144,8 @@ were not run again in this release (dates below).
 
 ### Release 3.1
 
+Built from the tree of ae6f41d since release 4.0 (`make release-3.1`).
+
 Release 3.1 is release 3.0 with spare cells in its base layers, so that a later fix can be
 made on the metal and via masks alone, and with its setup margin restored, both by an ECO on
 3.0's routed database (`signoff/whakatane_ldl_3_1.toml`; plan, Spare cells; record
@@ -139,6 +183,8 @@ Release 3.0 keeps its stage-margin miss on sign-off's parasitics (`stage_margins
 `signoff/pending`).
 
 ### Release 3.0
+
+Built from the tree of ae6f41d since release 4.0 (`make release-3.0`).
 
 Release 3.0 is the 140 MHz speed grade of release 2.0 (`signoff/whakatane_ldl_3_0.toml`): the
 same RTL, bench, outline, keep-out, pins and pin order, with `core_clk` at 7.14 ns. It is
@@ -252,25 +298,25 @@ release 2.0 figures from its recorded sign-off and the project's checks on the l
 from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 3f14ddc) and the project's checks of that run (`runs/release_3_2.rst`), unless the run column says otherwise. Releases 3.0 to 3.2
 run `core_clk` at 7.14 ns.
 
-| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Run |
-|---|---|---|---|---|---|---| --- |---|
-| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
-| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | sign-off |
-| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
-| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | sign-off goal, `check_floorplan.py` |
-| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | sign-off frozen and goals |
-| Keep-out, pins south, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
-| No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | `make correlation` |
-| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | sign-off, `make idle-power` |
+| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 4.0 | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | «STEP» | sign-off bench, `test=workload` |
+| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | «BENCH» | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | «MUTANTS» | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | «SETUP» | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | «HOLD» | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | «SHIFT» | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | «PORTS» | sign-off |
+| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | «DRC» | sign-off |
+| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | 2:3 outline of the next chip: 2,368.80 x 3,553.20 um (8,416,800 um2, slot 8,784,600), 62.6% at the trial placement | sign-off goal, `check_floorplan.py` |
+| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | new layout; ports kept against 3.2 (names and directions, on the west edge) | sign-off frozen and goals |
+| Keep-out, pins on their edge, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | «FLOORCHECK» | `check_floorplan.py`, `scan_shift.py` |
+| No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | «FOURSTATE» | `four_state.sh` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | «IR» | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | «CORR» | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | «MARGINS» | `make correlation` |
+| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | «CELLS» | sign-off |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | «POWER» | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -278,40 +324,36 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
 
 ## Build, test and sign off
 
-- `make ci` is the test command, which `.ci/run` calls. It runs three jobs side by side: the
-  layout; release 3.2's sign-off checks `lock,design,bench,mutants,coverage` on the patched copy
-  (four jobs); and the model tests, the unit benches of the FP32 units, FIFOs and SRAM wrappers
-  with their clock enables, the four-state check, the bench at `LANES` 8 and 9 and the mainline's
-  `lock,design,bench` on release 3.0's configuration. The layout job synthesizes, places release
-  3.0 and runs the floorplan and scan check and `signoff run --early` on it, builds releases 3.0
-  and 3.1 to their final databases and checks both DEFs against the signed hashes, then runs
-  release 3.2's metal-only stage, fill and GDS, and on 3.2 the layout check, the equivalence of
-  the routed netlist with the copy's RTL, the hand-off views with their read-back, the scan
-  shift, the floorplan and scan check and the spare spacing. CI of commit e0ee224 in a clean clone, with an empty HOME and nothing else
-  running, passed in 1,276 s (21.3 min); both earlier DEFs matched their hashes.
-- `make gds` builds release 3.0's layout, stage by stage into `build/pnr`, `make SPARES=1 gds`
-  release 3.1 in `build/spare` on top of it, and `make LEVEL=1 gds` release 3.2 in `build/level`
-  on top of that. A stage, the GDS merge and the fill are redone when their inputs' content
-  changes. `doc/flow.rst` describes the stages, the spare and metal-only stages, and what a next
-  block supplies.
-- `make release-3.1`, `make release-3.0`, `make release-2.0`, `make release-1.0` and `make
-  release-1.1` rebuild the earlier releases and check their final DEFs byte for byte.
-- `make metal-eco-trial` (release 3.1's buffer pair) and `make antenna-trial` (a spare diode on
-  a net that breaks the antenna rule) run the metal-only stage on scratch copies with their
-  sign-off checks. They are outside CI and not released.
-- `make library-revision` times a layout's sign-off parasitics with the kit's cell library and
-  with sign-off's copy, after a sign-off run of that layout.
-- `make signoff` signs the current release, 3.2 (`make LEVEL=1 signoff-layout`): it builds every
-  level from a clean checkout to release 3.2's GDS, runs the whole sign-off and then the
-  project's checks of floorplan and scan, layout, four-state, scan shift, correlation and stage
-  margins, hand-off views, view comparison with release 3.1, idle power and spare spacing.
-  `SIGNOFF_FLAGS` passes `--record` or `--release`, which the command takes only in separate
-  runs, and `SIGNOFF_JOBS` (6) the job count. A whole sign-off takes about an hour on six jobs and
-  up to 46 GB, so it runs with the machine to itself. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 3f14ddc: 6,838 s (114 min) from an empty build folder through the build of every level, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 46,229 MiB of the machine's memory in use.
+- `make gds` builds release 4.0 stage by stage into `build/pnr`. A stage, the GDS merge and the
+  fill are redone when their inputs' content changes. `make WORK=build/NAME final` builds a
+  trial in a folder of its own from the same synthesis. `doc/flow.rst` describes the stages and
+  what a next block supplies.
+- `make ci` is the test command, which `.ci/run` calls. It runs three jobs side by side: release
+  4.0's layout up to GDS with the floorplan check and `signoff run --early` on the placed
+  design, then the layout check, the equivalence of the routed netlist with the RTL, the hand-off
+  views with their read-back, the scan shift and the spare spacing on the final layout; the
+  sign-off checks `lock,design,bench,mutants,coverage` (four jobs); and the model tests, the unit
+  benches, the four-state check, the bench at `LANES` 8 and 9 and `lock,design,bench`. The
+  rebuilds of releases 3.0 to 3.2, the whole sign-off, correlation, the library revisions, the
+  view comparison and idle power run only at a release (`make signoff`). «CI_LINE»
+- `make release-3.0`, `release-3.1`, `release-3.2`, `release-2.0`, `release-1.0` and
+  `release-1.1` rebuild the earlier releases and check their final DEFs byte for byte. The
+  metal-only and antenna trials of releases 3.1 and 3.2 run in the tree of ae6f41d (`make -C
+  build/release_3 SPARES=1 metal-eco-trial`, `antenna-trial`).
+- `make library-revision` times the final layout's sign-off parasitics with the kit's cell
+  library and with sign-off's copy, in both modes, and fails on a negative slack.
+- `make signoff` signs the current release, 4.0: it builds release 4.0 and, beside it, release
+  3.2 from its tree (the start of the frozen check and the reference of the view comparison),
+  runs the whole sign-off and then the project's checks: floorplan and scan, layout, four-state,
+  scan shift, correlation and stage margins, cell library revisions, hand-off views, view
+  comparison with release 3.2, idle power and spare spacing. `SIGNOFF_FLAGS` passes `--record`
+  or `--release`, which the command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job
+  count. «MAKE_SIGNOFF_LINE»
 - The earlier releases' sign-offs are targets of their own, each with the date of its last whole
-  run: `make release-3.1-signoff` (2026-12-24), `make release-3.0-signoff` (2026-12-24), and `make
-  release-signoff` for release 2.0 (2026-12-24) and releases 1.0 and 1.1 (2026-12-23) in their
-  trees. `make release-signoff-all` runs all of them after release 3.2's.
+  run: `make release-3.2-signoff` (2026-12-24), `release-3.1-signoff` (2026-12-24),
+  `release-3.0-signoff` (2026-12-24), and `make release-signoff` for release 2.0 (2026-12-24)
+  and releases 1.0 and 1.1 (2026-12-23) in their trees. `make release-signoff-all` runs all of
+  them after release 4.0's.
 - `make ir-drop` runs OpenROAD's own static drop analysis with the workload's activity of the
   last sign-off run (`runs/ir_analysis.rst`).
 
@@ -342,14 +384,14 @@ TopMetal2 grid behind the IR figure, the keep-out and the port timing.
 | `model/` | bit-exact FP32 reference model, schedule compiler, reference problem, cycle and accuracy models, case generator |
 | `tests/` | model tests, unit benches of the FP32 units, generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | technology set-up generator and the reusable layout stages (floorplan, grid, placement with scan, clock tree, routing, timing ECO, functional ECO, spare cells, load splits, metal-only ECO, final, netlist, layout check, hand-off views, IR drop, GDS merge and fill, pictures) |
-| `flow/block/` | this block's own layout files: settings, floorplan, power grid, band reports, spare module, release 3.1's load splits |
+| `flow/` | technology set-up generator and the reusable layout stages (floorplan with spare modules, grid, placement with scan and reset trees, clock tree, routing, timing ECO, functional ECO, metal-only ECO, final, netlist, layout check, hand-off views, IR drop, GDS merge and fill, pictures) |
+| `flow/block_4_0/` | release 4.0's own layout files: settings, floorplan, power grid, band reports, spare grid (release 3.x's are in the tree of ae6f41d) |
 | `tools/` | everything that names the team's tools: make include, synthesis script, router hook, log excerpts |
-| `eco/` | release 3.2's change: the patch of RTL, interface specification and bench, and the metal-only change on release 3.1's routed database; release 1.1's change (in the mainline from release 2.0); the metal-only and antenna trial changes |
-| `signoff/` | sign-off configurations of releases 3.2, 3.1, 3.0 and 2.0 and of the two trials, the locked limits and the pending list (those of 1.0 and 1.1 are in their tree) |
-| `doc/` | interface specification (release 3.2's version is in the patch), plan, design review, integration notes, layout flow, spare map (generated from release 3.2 by `make LEVEL=1 spare-map`) |
+| `eco/` | release 1.1's change (in the mainline from release 2.0); release 3.2's change and trials are in the tree of ae6f41d |
+| `signoff/` | release 4.0's sign-off configuration, the locked limits of every release and the pending list (the earlier releases' configurations are in their trees) |
+| `doc/` | interface specification, plan, design review, integration notes, layout flow, spare map (generated from release 4.0's final layout by `make spare-map`), layout pictures (`make doc/layout.png doc/layout_final.png`) |
 | `runs/` | run table and records |
-| `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, cell library revisions, supply feed points, lane-count bench, released tree, ECO copy and net comparison, spare spacing and map, picture shrink |
+| `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, cell library revisions, supply feed points, lane-count bench, released tree, net comparison, spare spacing and map, clock wire shares, picture shrink |
 
 The design is one flat level, so no flat-timing script across levels is needed.
 
@@ -366,10 +408,13 @@ Each entry names the release on which it was measured or seen.
 - The IR figure rests on an assumed chip grid (one TopMetal2 pair every 200 um). On release 1.0
   the router's own drop analysis read 2.4 times sign-off's figure on the same inputs, not yet
   explained (`runs/ir_analysis.rst`).
-- The hand-off views carry nominal RC and no OCV, and neither mode's view has an arc on
-  `scan_en` (release 3.2's views, as every release's).
-- The timing ECO stage has repaired only a scratch case (`runs/eco.rst`). On releases 3.0 and 3.1
-  it found no violation and saved the database unchanged; release 3.2 has no such stage.
+- The hand-off views carry nominal RC and no OCV. Up to release 3.2 neither mode's view has an
+  arc on `scan_en`; release 4.0's shift views carry them, written from a view-only copy of the
+  shift constraints.
+- The timing ECO stage has repaired only a scratch case (`runs/eco.rst`). On releases 3.0, 3.1
+  and 4.0 it found no violation and saved the database unchanged. On a 4.0 trial that gave it a
+  slew limit of 0.8 ns, its three rounds made setup worse (82 ends failing), so it keeps
+  Liberty's limits (`runs/release_4_0.rst`, run F).
 - The correlation check's own extraction reads the routed layout above the router's extraction:
   on release 3.2 its WNS is +0.561 ns against the router's +0.477 ns, 0.084 ns apart (release 1.0: 0.094 ns). The gap is not explained (`runs/correlation.rst`).
 - The equivalence check ends a real datapath fault as "no answer" (exit 2), with no trace
@@ -421,11 +466,11 @@ Each entry names the release on which it was measured or seen.
 - Release 2.0 was signed off on the working build. An uninterrupted CI run of its final commit
   (eec0d44) in a clean clone passed in 1,731 s and built the signed final DEF byte for byte.
 - Release 1.0's mutation row (`tool:` in `signoff/pending`): tried again at release 3.2 (sign-off 1.6d, `--only mutants` in the released tree): 25 of 30 again, and the command's proofs of the five survivors again ended with empty logs under its 20 s CPU limit. The row stays.
-- The flow's stages read the kit's cell library (revision 0.1.4) and sign-off the platform's
-  copy (0.1.3). Timed on sign-off's parasitics with both (`make library-revision`), release 3.1
+- Releases up to 3.2: the flow's stages read the kit's cell library (revision 0.1.4) and
+  sign-off the platform's copy (0.1.3); release 4.0's stages time and repair at both. Timed on sign-off's parasitics with both (`make library-revision`), release 3.1
   reads setup +0.339 ns and fast hold +0.117 ns with 0.1.3 and +0.219 ns and +0.089 ns with
   0.1.4; release 3.2 reads setup and hold +0.339/+0.401 ns at slow and +2.498/+0.117 ns at fast with 0.1.3, and +0.219/+0.358 and +2.445/+0.089 ns with 0.1.4. The 0.1.4 hold figure lies below the flow's own 0.10 ns hold margin. The flow is
-  unchanged in release 3.2; a next full layout should read the library that sign-off reads.
+  unchanged in release 3.2.
 - Release 3.0's layout misses the stage-margin target on sign-off's parasitics (drop 0.786 ns
   against 0.60), listed in `signoff/pending` as `stage_margins_3_0`; release 3.1 mends it on the
   same placement.
@@ -440,4 +485,19 @@ Each entry names the release on which it was measured or seen.
   the stage can join a spare diode, as it did on release 3.1's trial. The spare-diode path has run
   only on a scratch copy with that cure turned off (`make antenna-trial`), where sign-off's
   antenna check failed without the diode and passed with it.
+- Release 4.0: the router's extraction reads the slow corner below sign-off's on paths with weak
+  drivers on millimetres of wire between the bands and the middle region (0.26 ns on run F's
+  worst path, after the via fix), so the routed repair aims at 0.45 ns to leave sign-off its
+  floor. The placer does not see that a net between the north band and the middle region must
+  pass the west column or climb to TopMetal1 over the factor rows.
+- Release 4.0: the spare grid leaves out points on a macro, its halo or the keep-out where a
+  module already stands within 115 um; the spacing check on the final layout is what shows that
+  every logic cell keeps every type within 300 um. The spare flops are ungated on their clock
+  port's tree, and the 12 modules on `fabric_clk` are chosen by position (west column beside
+  the stream pins), not by the logic around them.
+- Release 4.0: the plan's utilization band (60.5 to 63.5%) is held at the trial placement
+  (62.6%); the clock tree, hold and repair buffers bring the final layout to about 65.5% by the
+  same measure.
+- Release 4.0: the SRAM clock lead stayed at 1.30 ns after one 2:3 route showed read and write
+  paths balanced (+0.80 and +0.88 ns at sign-off on run A); it was not swept.
 - No locked limit was found to misstate the requirements.
