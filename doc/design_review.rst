@@ -302,7 +302,7 @@ minor.
 +======+======================================+==========+========================================+==============================+
 | W1   | The first draft asked for the        | serious  | The abstract blocks Metal1 to          | ``make handoff`` on 4.0 with |
 |      | keep-out to be blocked up to Metal5  |          | TopMetal1 over the die and leaves the  | the abstract read back in a  |
-|      | in the abstract. The keep-out is the |          | keep-out open below TopMetal1.         | session of its own (not run) |
+|      | in the abstract. The keep-out is the |          | keep-out open below TopMetal1.         | session of its own: 11 of 11 |
 |      | chip's, for its ring oscillators and |          | TopMetal1 stays blocked, because the   |                              |
 |      | their routing below TopMetal1, and   |          | block's straps cross it. The blockages |                              |
 |      | the hand-off's check of the abstract |          | stay in the block's database, and the  |                              |
@@ -310,8 +310,8 @@ minor.
 |      |                                      |          | and the pin edge from the settings.    |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W2   | The shift constraints hold           | serious  | The shift views are written from a     | ``make handoff`` and ``make  |
-|      | ``scan_en`` by case analysis, so no  |          | view-only copy of the shift            | compare-views`` on 4.0 (not  |
-|      | view written from them has an arc on |          | constraints without the case analysis  | run)                         |
+|      | ``scan_en`` by case analysis, so no  |          | view-only copy of the shift            | compare-views`` on 4.0: pass,|
+|      | view written from them has an arc on |          | constraints without the case analysis  | make signoff of 0159076      |
 |      | ``scan_en``. The view comparison     |          | on ``scan_en``, and sign-off's shift   |                              |
 |      | asked for equal arcs and compared    |          | mode stays as it is. The comparison    |                              |
 |      | die size and pin shapes, which       |          | wants every arc of 3.2 and allows      |                              |
@@ -323,7 +323,7 @@ minor.
 |      |                                      |          | derate.                                |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W3   | The first sketch had a middle region | serious  | Six rows of two macros flush with the  | the trial placement's band   |
-|      | of 1 mm x 2.33 mm. The lanes hold    |          | core's east edge, a middle region of   | densities (46.6% to 55.3%),  |
+|      | of 1 mm x 2.33 mm. The lanes hold    |          | core's east edge, a middle region of   | densities (46.6% to 55.5%),  |
 |      | about two thirds of the cells        |          | 1,396.4 um across the whole core       | congestion map and worst     |
 |      | (21,915 of 30,181 scan flops in      |          | width for the lanes, the crossbar,     | paths, recorded before       |
 |      | 3.0), so that region would be about  |          | ``pivot_unit`` and ``factor_seq``,     | detailed routing (run record |
@@ -335,7 +335,7 @@ minor.
 |      | from an existing tree net, and no    |          | clock pins on the clock port's net, so | spare spacing on the final   |
 |      | tree net exists before the tree.     |          | the tree builds their leaves, and the  | layout, and sign-off's       |
 |      | Stitching after the first placement  |          | scan stitching leaves out every flop   | structure and clock checks   |
-|      | would stitch the spare flops and     |          | with the spare signature.              | (not run)                    |
+|      | would stitch the spare flops and     |          | with the spare signature.              | all pass, make signoff       |
 |      | lose their signature.                |          |                                        |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W5   | The plan's core width and its die    | minor    | The die is set on the grid exactly,    | ``make check-floorplan``     |
@@ -344,7 +344,8 @@ minor.
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W6   | The clock wire share and the SRAM    | minor    | Both are fitted again after the first  | ``make correlation`` on 4.0, |
 |      | clock lead were fitted on the 3:2    |          | 2:3 route, before the correlation and  | stage margins on both        |
-|      | layout.                              |          | the stage margins are judged.          | extractions (not run)        |
+|      | layout.                              |          | the stage margins are judged.          | extractions: 3.14%; margins  |
+|      |                                      |          |                                        | missed (pending)             |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W7   | The copy of the lock, the merge of   | minor    | The first landing carries all three    | ``make release-3.0``,        |
 |      | 3.2's function and the move of       |          | together.                              | ``release-3.1`` and          |
@@ -359,6 +360,6 @@ minor.
 |      | commit does not have.                |          |                                        |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W9   | The whole sign-off of 3.2 peaked at  | minor    | It runs with the machine to itself, at | the first whole sign-off of  |
-|      | 46,229 MiB of 48 GiB.                |          | a job count chosen from the first      | 4.0 and its peak memory (not |
-|      |                                      |          | run's memory, and is never split.      | run)                         |
+|      | 46,229 MiB of 48 GiB.                |          | a job count chosen from the first      | 4.0: 44,752 MiB at 6 jobs    |
+|      |                                      |          | run's memory, and is never split.      | (make signoff of 0159076)    |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+

@@ -175,6 +175,24 @@ handoff          Keep-out corner and pin edge from the settings.   The abstract 
                  shift constraints without the case analysis on    as it is. The chip applies its own OCV. Pin
                  ``scan_en``. ``make compare-views`` is defined    shapes and die size differ from release 3.2's by
                  for a new outline.                                design.
+place            The reset net behind each synchronizer's bypass   Design repair had chained 40 buffers under the
+                 mux gets a tree by location: synthesis's buffers  core reset synchronizer, 6 ns across the 2:3
+                 out, the loads in groups of at most eight under   die, and the recovery paths were the worst at
+                 a buffer at their centre, grouped again up to     sign-off.
+                 the mux.
+place            Design repair puts repeaters on wires over the    Nets of 4 mm between the bands were left
+                 block's ``max_wire_length`` before timing         unbuffered and broke the slew limit at
+                 repair, without the weakest buffer.               sign-off.
+set-up and the   The stages that extract put the technology LEF's  The wire estimates set the platform's fitted
+routed stages    via resistances back first                        2 ohm a cut, which extraction then read too; on
+                 (``apply_extraction_vias``).                      4 mm nets that halved the slew against
+                                                                   sign-off's.
+tree, route,     Hold repair and the counts also time the reset    Sign-off's shift mode times that removal, which
+ECO, final       ports' removal from the mean clock arrival, as    the functional constraints leave out; it read
+                 shift mode does (``flow/test_mode.tcl``).         +0.017 ns on the first 2:3 layout.
+set-up           The detailed-route margin is 0.45 ns.             The router's extraction read 0.37 ns above
+                                                                   sign-off on the 2:3 layout (0.07 to 0.09 ns on
+                                                                   the 3:2 one).
 ===============  ================================================  ================================================
 
 The view comparison takes release 3.2's views as its reference. It compares the abstract's pin

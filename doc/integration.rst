@@ -247,6 +247,10 @@ balances its own clock tree against the block's insertion delay, which the timin
 for each clock pin from the pin to the clock pins of the registers and SRAMs, together with
 the pin load and the minimum period at each corner.
 
+On the signed layout sign-off measures the mean clock arrival at the registers of the port
+paths as 2.48 ns (``core_clk``) and 1.22 ns (``fabric_clk``) at slow, and 1.07 and 0.53 ns at
+fast, with 0.18 ns of port skew and 149 ps of clock slew at most.
+
 The SRAMs are clocked ahead of their read registers on purpose, so the shortest insertion
 delay of ``core_clk`` lies at the SRAM clock pins. The minimum period in a view is that of the
 block's worst internal path with the setup uncertainty of 0.24 ns.
@@ -346,6 +350,11 @@ On the workload at 140 MHz and the typical corner the block must draw at most 90
 clock gates as a packet's first beat reaches the core side of the input FIFO, a few
 ``core_clk`` cycles after ``s_axis`` takes it, and close again 8 cycles after the block has no
 more work, so the current steps up and down with each packet.
+
+On the signed layout sign-off reads 86.45 mW on the workload (clock tree 32.37 mW, leakage
+0.05 mW), 72 mA at 1.2 V. The idle bench reads 12.57 mW (clock tree 8.45 mW, registers
+4.09 mW), over the 12 mW bar, because the spare flops are clocked ungated; release 3.2 read
+6.14 mW. The static drop is 1.199 mV (0.100%) at the assumed landings.
 
 Spare cells
 -----------

@@ -1100,5 +1100,25 @@ West column, south part          53.8%
 Every load is the region's cells over its free rows and stays under the 70% limit. 653 nets
 cross the upper factor rows and 700 the lower ones, against 3,162 vertical Metal2 and Metal4
 tracks in the west column. Setup reads +0.869 ns with ideal clocks, so the 0.60 ns placement
-margin is in hand. The routed layout, its hand-off views and its sign-off have not been made
-yet.
+margin is in hand. These are the first run's figures; the signed build read 62.6% and 55.5% in
+the middle region with the reset trees in.
+
+Outcome
+~~~~~~~
+
+The outline held: 7.14 ns and the 16-cycle pivot chain are met on the 2:3 floorplan with no
+stage added, and no floorplan redesign was needed. ``make signoff`` with ``--record`` in a clean
+clone gave SIGNOFF PASS with 30 checks: setup +0.183 ns and hold +0.135 ns on sign-off's
+parasitics, +0.077 and +0.116 ns with the kit's cell library, 86.45 mW on the workload, IR drop
+0.100%, the step at 9,185 cycles and the die at 8,416,820 um2 in the slot's 8,784,600. The
+spares keep every type within 253.7 um of every logic cell. The views compare with 3.2 as the
+hand-off section asks.
+
+Two of the project's targets were missed and are pending. The routed slack on sign-off's
+parasitics lies 0.686 ns below the placement estimate (margin 0.60 ns), and global routing ends
+under its own margin: nets between the bands and the middle region pass the factor rows, which
+placement times as straight wires, and the router's extraction reads weak drivers on those
+wires up to 0.5 ns faster than sign-off's slow corner. Idle power is 12.57 mW against the
+12 mW bar, because the spare flops hang ungated on the clock ports' trees; the next layout
+should hang each spare flop on the gated clock net of its nearest register after the first
+placement. The run record of release 4.0 gives the runs that led here.

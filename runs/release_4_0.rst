@@ -186,3 +186,100 @@ placement estimate, and global routing ends under its own 0.05 ns (its estimate 
 listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits them is the floorplan's
 split of the logic into bands on both sides of the factor rows, with nets between them that
 the placer times as straight wires.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of 0159076 with the machine to
+itself, at the default of six jobs, from an empty build folder. It built release 4.0 and,
+beside it, release 3.2 from its tree (its final DEF matched df69beb3...), ran the whole
+sign-off and then the project's checks. It took 5,678 s (94.6 min) with at most 44,752 MiB of
+the machine's 48 GiB in use, so six jobs fit and stay the count. The layout is run E's flow; its
+figures equal run E's on the router's extraction.
+
+Sign-off gave ``SIGNOFF PASS whakatane_ldl_4_0: 30 passed`` (rebuilt, levels, faults and record
+not applicable), and wrote the rows ``whakatane_ldl_4_0`` into ``runs/signoff.csv``:
+
+==================================  ==============================================
+Figure (sign-off)                   Value
+==================================  ==============================================
+Setup, func, slow                   +0.183 ns at 7.14 ns (typical +1.732, fast +2.298)
+Hold, func                          +0.135 ns fast, +0.397 ns slow
+Shift at 25 MHz                     setup +23.205 ns, hold +0.135 ns
+Clock latency, skew, port skew      2.479 ns, 0.525 ns, 0.180 ns; clock slew 149 ps
+Power on the workload               86.45 mW (clock 32.37 mW), 26,858 nJ a workload
+Static IR drop                      1.199 mV (0.100%)
+Step, bench                         9,185 cycles, 12 of 12 runs, 98.18% lines, 96.91% branches
+Mutants                             26 of 30, control 15 of 20
+Cells                               145,747 synthesized, 195,639 placed
+Die                                 2,368.80 x 3,553.20 um, 8,416,820 um2 (goal 8,784,600)
+Frozen                              ports kept against release 3.2
+==================================  ==============================================
+
+The project's checks of the same run:
+
+==================================  ========================================================  =======
+Check                               Result                                                    Verdict
+==================================  ========================================================  =======
+Floorplan and scan                  32 of 32: 2:3 exact, 62.64% at placement, 195 pins on     pass
+                                    the west edge, keep-out empty below TopMetal1, 429 spare
+                                    flops off the chains
+Layout (router's extraction)        setup +0.456, hold +0.116 ns, no DRC marker               pass
+Four-state after reset              348 samples                                               pass
+Scan shift                          16 chains at 25 MHz                                       pass
+Correlation, 2,000 paths            3.14% (limit 5%)                                          pass
+Stage margins                       placement drop 0.686 ns (limit 0.60), global route        miss
+                                    -0.237 ns (margin 0.05)
+Cell library revisions              8 of 8: func slow +0.183 ns (0.1.3) and +0.077 ns         pass
+                                    (0.1.4), fast hold +0.135 and +0.116 ns
+Hand-off views and read-back        11 of 11 read back, abstract with 195 pins on the west    pass
+                                    edge, blocked outside the keep-out
+View comparison with 3.2            same ports, every arc, 4 scan_en arcs added in each       pass
+                                    shift view, every port within budget
+Idle power                          12.565 mW (bar 12 mW)                                     miss
+Spare spacing                       14 of 14, largest 253.7 um (limit 300)                    pass
+==================================  ========================================================  =======
+
+The make target failed on the two misses, which ``signoff/pending`` lists
+(``stage_margins_4_0`` and ``idle_power_4_0``). ``signoff run ... --release`` was not run.
+
+Idle power
+~~~~~~~~~~
+
+::
+
+   group                mW   share
+   clock tree       8.4534   67.3%
+   registers        4.0877   32.5%
+   total           12.5653
+
+Release 3.2 read 6.14 mW. The 429 spare flops hang on the clock ports' nets, so the tree runs
+ungated branches to all 143 modules and every one of them toggles at idle, where release 3.1's
+spares sat behind the clock gates of their neighbours (309 of 321). The next layout should join
+each spare flop's clock to the gated net of its nearest register after the first placement,
+which keeps the tree building their leaves.
+
+Settings fitted again
+---------------------
+
+- Clock wire shares from the first 2:3 route (``scripts/clock_wire_share.py`` on run A's final
+  DEF, 1,356 mm of clock wire): Metal2 9.6%, Metal3 9.9%, Metal4 29.6%, Metal5 48.2%,
+  TopMetal1 2.8% (3:2 layout: 12.8, 12.9, 33.6, 39.0 and 1.7%).
+- SRAM clock lead: kept at 1.30 ns. On run A the shortest leads (1.04 to 1.18 ns) left the read
+  paths +0.80 ns and the macros' input paths +0.88 ns at sign-off; on the signed layout the
+  leads lie between 1.16 and 1.44 ns.
+- Detailed-route margin: 0.45 ns (was 0.10 ns), from the router-to-sign-off gap of run D.
+
+Spares
+------
+
+The spare map (``doc/spare_map.tsv``) is generated from the signed layout: 2,574 spares (the
+module cells less the ties) in 143 modules, 131 modules and 393 flops on ``core_clk``, 12 and 36
+on ``fabric_clk``. Every type lies within 253.7 um of every logic cell, with at least 15 spare
+flops and 65 spare gates within 750 um of any cell.
+
+Not run
+-------
+
+``signoff run signoff/whakatane_ldl_4_0.toml --release``; the earlier releases' whole
+sign-offs; run G (the slew limit at the tree and global route only).

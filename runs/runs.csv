@@ -45,3 +45,11 @@ release_3_2,3f14ddc (record) e0ee224 (release),sign-off,4,145747,,0.339,0.000,0.
 antenna_trial_3_2,8c05ead,sign-off antenna frozen,4,145474,,0.477,0.000,0.113,,0,"three spare buffer pairs routed without the router's antenna cure: net16400_metal_0 at ratio 219.34 on Metal5 fails sign-off's antenna check; a spare diode joined, then it passes; not released"
 library_revision,cdb34d6,sign-off parasitics,4,,,0.219,,0.089,,,"kit library 0.1.4 on sign-off's parasitics of 3.1 and 3.2: setup +0.219 ns, fast hold +0.089 ns (0.1.3: +0.339 and +0.117, as sign-off)"
 ci_3_2,e0ee224,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,276 s (21.3 min); releases 3.0 and 3.1 matched their DEF hashes, release 3.2 built and checked, equivalence of the copy proved, mutants 26 of 30"
+release_3_rebuild,34103a7,GDS of 3.0 3.1 3.2 in a clean clone,4,,,,,,,,"make release-3.0/3.1/3.2 from the tree of ae6f41d: all three final DEFs byte for byte (760 + 424 + 368 s)"
+run_4_0_A,34103a7,routed and sign-off slack,4,,,0.115,,0.017,0,0,"first 2:3 layout: router +0.278/+0.383 ns (0.1.4/0.1.3); sign-off electrical failed (30 slew pins up to 2.99 ns); shift hold from core_rst_n +0.017 ns"
+run_4_0_C,9365a7f (trial),routed and sign-off slack,4,,,0.085,,0.122,0,0,"reset trees and long-wire repeaters: tree +0.625 ns, router +0.353/+0.508 ns; sign-off electrical failed on 25 pins (router read 2 ohm vias)"
+run_4_0_D,9365a7f,routed and sign-off slack,4,,,0.171,,0.135,0,0,"extraction with the LEF's via resistances: router +0.360/+0.540 ns, electrical pass; 0.1.4 on sign-off parasitics -0.013 ns"
+run_4_0_E,ab0e0c5 flow without the slew limit (trial),routed and sign-off slack,4,,,0.183,,0.135,0,0,"routed repair aims at 0.45 ns: router +0.456/+0.614 ns, electrical pass"
+run_4_0_F,ab0e0c5 (trial),routed and sign-off slack,4,,,0.209,,0.128,0,0,"0.8 ns slew limit in tree and routing: tree +0.527 ns under its margin, one capacitance pin over (648 fF); taken back"
+signoff_record_4_0,0159076,whole sign-off in a clean clone,4,145747,,0.183,0,0.135,0,0,"make signoff --record: SIGNOFF PASS 30 checks, 5,678 s, peak 44,752 MiB; correlation 3.14%; stage margins missed (drop 0.686 ns, global route -0.237 ns); idle 12.565 mW missed; library revisions 8 of 8"
+ci_4_0,0159076,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,136 s (18.9 min), empty HOME"
