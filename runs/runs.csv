@@ -53,3 +53,4 @@ run_4_0_E,ab0e0c5 flow without the slew limit (trial),routed and sign-off slack,
 run_4_0_F,ab0e0c5 (trial),routed and sign-off slack,4,,,0.209,,0.128,0,0,"0.8 ns slew limit in tree and routing: tree +0.527 ns under its margin, one capacitance pin over (648 fF); taken back"
 signoff_record_4_0,0159076,whole sign-off in a clean clone,4,145747,,0.183,0,0.135,0,0,"make signoff --record: SIGNOFF PASS 30 checks, 5,678 s, peak 44,752 MiB; correlation 3.14%; stage margins missed (drop 0.686 ns, global route -0.237 ns); idle 12.565 mW missed; library revisions 8 of 8"
 ci_4_0,0159076,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,136 s (18.9 min), empty HOME"
+signoff_release_4_0,0159076,whole sign-off --release,4,145747,,0.183,0,0.135,0,0,"SIGNOFF PASS 31 checks, record 18 of 18, 3,632 s, on the record run's build"

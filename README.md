@@ -21,7 +21,7 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 4.0 | mainline (`make gds`), signed at 0159076 | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design; final DEF 8f2e1e8a... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release` not run; the project's checks miss stage margins and idle power (pending) | setup +0.183 ns at 7.14 ns, hold +0.397/+0.135 ns, 86.45 mW at 140 MHz, idle 12.57 mW (bar 12 mW, missed), 26,858 nJ a workload, IR 0.100%, mutants 26 of 30 |
+| 4.0 | mainline (`make gds`), signed at 0159076 | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design; final DEF 8f2e1e8a... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss stage margins and idle power (pending) | setup +0.183 ns at 7.14 ns, hold +0.397/+0.135 ns, 86.45 mW at 140 MHz, idle 12.57 mW (bar 12 mW, missed), 26,858 nJ a workload, IR 0.100%, mutants 26 of 30 |
 | 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
 | 3.0 | tree of ae6f41d (`make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
@@ -91,11 +91,14 @@ records the runs.
   four-state, scan shift, correlation (3.14%), both cell library revisions (8 of 8; 0.1.4 slow
   setup +0.077 ns), hand-off views, view comparison with 3.2 and spare spacing passed; stage
   margins and idle power missed. The run took 5,678 s with at most 44,752 MiB in use.
+  `signoff run signoff/whakatane_ldl_4_0.toml --release -j 6` on that build then gave SIGNOFF
+  PASS with 31 checks and the record 18 of 18 (3,632 s). The sign-off command signs release 4.0;
+  the two project misses stay open.
 
 Open for release 4.0: the stage margins on sign-off's parasitics (routed +0.183 ns against
 placement's +0.869 ns, a drop of 0.686 ns against 0.60; global route under its margin) and idle
 power (12.57 mW against 12 mW, from the ungated spare flops), both in `signoff/pending` with their
-causes; `--release` was not run; release 1.0's mutation row stays (`tool:`).
+causes; release 1.0's mutation row stays (`tool:`, not tried again in this release).
 
 ### Release 3.2
 
