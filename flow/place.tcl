@@ -275,6 +275,93 @@ puts [format "UTILIZATION %.1f%% (cells %.0f um2, macros %.0f um2, core less kee
 
 report_band_loads $block
 
+# SPARE CLOCKS
+# The floorplan hangs the spare flops on their domain's clock port, which gave the tree an
+# ungated branch to every spare module, toggling at idle (release 4.0's first layout read
+# 12.57 mW against the 12 mW bar). Once the logic is placed, each module's flops go behind the clock
+# gate of the nearest register of the module's own clock, and the tree builds them as leaves of
+# that net. The domains stay the floorplan's, so that the fabric clock keeps its modules across
+# the west column beside the stream pins; those east of the stream units' registers hang on a
+# fabric gate up to about 650 um away. A metal-only change that needs a free-running clock moves
+# the pin. This comes after the last placement: on a gated net of a few dozen registers, a fixed
+# spare flop hundreds of microns away pulled those registers toward it in timing-driven placement,
+# and placement's slack fell from +0.869 to +0.465 ns.
+proc clock_gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "*slgcp*" [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gated_sinks [dict create]
+set spare_modules [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "flop [$inst getName] has no clock"
+  }
+  if {[is_spare_flop $inst]} {
+    if {![regexp {^(spare_c\d+_r\d+)_} [$inst getName] -> module]} {
+      error "spare flop [$inst getName] belongs to no spare module"
+    }
+    dict lappend spare_modules $module $inst
+  } elseif {[clock_gate_output $net]} {
+    lassign [$inst getLocation] x y
+    dict lappend gated_sinks [clock_port $net] [list $x $y $net]
+  }
+}
+if {[dict size $spare_modules] == 0} {
+  error "no spare flop found"
+}
+set hung 0
+set farthest 0.0
+set gated_nets [dict create]
+set spare_domains [dict create]
+dict for {module flops} $spare_modules {
+  set port [clock_port [[[lindex $flops 0] findITerm CLK] getNet]]
+  if {![dict exists $gated_sinks $port]} {
+    error "spare module $module is on '$port', which has no register behind a clock gate"
+  }
+  set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set best ""
+  set best_distance ""
+  foreach sink [dict get $gated_sinks $port] {
+    lassign $sink x y net
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  dict incr spare_domains $port
+  if {$best_distance > 300.0 * $dbu} {
+    puts [format "SPARE CLOCKS %s on %s: nearest gated register %.1f um away" $module $port \
+      [expr {$best_distance / double($dbu)}]]
+  }
+  foreach inst $flops {
+    set clock_pin [$inst findITerm CLK]
+    if {[clock_port [$clock_pin getNet]] ne $port} {
+      error "spare module $module has flops on two clocks"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr hung
+  }
+  dict set gated_nets [$best getName] 1
+  set farthest [expr {max($farthest, $best_distance / double($dbu))}]
+}
+puts [format "SPARE CLOCKS %d flops of %d modules behind %d clock gates, farthest register %.1f um away; modules %s" \
+  $hung [dict size $spare_modules] [dict size $gated_nets] $farthest \
+  [join [lmap {port count} $spare_domains {list $port $count}] ", "]]
+
 # TIMING
 set reports $::env(PNR_DIR)/3_place
 report_worst_slack -max -digits 3

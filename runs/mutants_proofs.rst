@@ -58,6 +58,11 @@ The sign-off command is now at version 1.6d. We ran ``signoff run signoff/whakat
 caught and 18 of 20 in control logic, and the five survivors' proofs still run under
 ``prlimit --cpu=20`` and leave empty logs. The row stays a ``tool:`` row.
 
+At release 4.0 the same command ran once more in the released tree with sign-off 1.6d
+(``--only mutants -j 6``, 527 s): 25 of 30 caught (2 proved equivalent), and the proofs of
+survivors 3, 12, 13, 21 and 24 again ran under ``prlimit --cpu=20`` and left empty logs, so the
+row stays as it was.
+
 Not run
 -------
 
