@@ -295,7 +295,7 @@ Release 4.0 (the derivative for the next chip)
 The plan of release 4.0 was read against the chip's slot and edges, the 3.x floorplan and its
 band records, the hand-off stage and its read-back, the shift constraints, release 3.1's spare
 stage, the scan stitching and the sign-off command's notes. W1 to W4 are serious and W5 to W9
-minor.
+minor. W10 came from the project's idle-power check on the first signed layout.
 
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | ID   | Failing case                         | Severity | Fix                                    | Covered by                   |
@@ -311,7 +311,7 @@ minor.
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W2   | The shift constraints hold           | serious  | The shift views are written from a     | ``make handoff`` and ``make  |
 |      | ``scan_en`` by case analysis, so no  |          | view-only copy of the shift            | compare-views`` on 4.0: pass,|
-|      | view written from them has an arc on |          | constraints without the case analysis  | make signoff of 0159076      |
+|      | view written from them has an arc on |          | constraints without the case analysis  | make signoff of 9d5969c      |
 |      | ``scan_en``. The view comparison     |          | on ``scan_en``, and sign-off's shift   |                              |
 |      | asked for equal arcs and compared    |          | mode stays as it is. The comparison    |                              |
 |      | die size and pin shapes, which       |          | wants every arc of 3.2 and allows      |                              |
@@ -332,11 +332,12 @@ minor.
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W4   | Release 3.1's spare stage hangs each | serious  | The spare modules are placed fixed     | the scan check (16 chains,   |
 |      | module's flops on a leaf buffer fed  |          | after the floorplan with their flops'  | spare flops off them), the   |
-|      | from an existing tree net, and no    |          | clock pins on the clock port's net, so | spare spacing on the final   |
-|      | tree net exists before the tree.     |          | the tree builds their leaves, and the  | layout, and sign-off's       |
-|      | Stitching after the first placement  |          | scan stitching leaves out every flop   | structure and clock checks   |
-|      | would stitch the spare flops and     |          | with the spare signature.              | all pass, make signoff       |
-|      | lose their signature.                |          |                                        |                              |
+|      | from an existing tree net, and no    |          | clock pins on the clock port's net     | spare spacing on the final   |
+|      | tree net exists before the tree.     |          | (behind a clock gate after the last    | layout, and sign-off's       |
+|      | Stitching after the first placement  |          | placement, W10), so the tree builds    | structure and clock checks   |
+|      | would stitch the spare flops and     |          | their leaves, and the scan stitching   | all pass, make signoff of    |
+|      | lose their signature.                |          | leaves out every flop with the spare   | 9d5969c                      |
+|      |                                      |          | signature.                             |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | W5   | The plan's core width and its die    | minor    | The die is set on the grid exactly,    | ``make check-floorplan``     |
 |      | estimate disagreed.                  |          | 2,368.80 x 3,553.20 um.                | (outline ratio, width and    |
@@ -362,4 +363,13 @@ minor.
 | W9   | The whole sign-off of 3.2 peaked at  | minor    | It runs with the machine to itself, at | the first whole sign-off of  |
 |      | 46,229 MiB of 48 GiB.                |          | a job count chosen from the first      | 4.0: 44,752 MiB at 6 jobs    |
 |      |                                      |          | run's memory, and is never split.      | (make signoff of 0159076)    |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| W10  | The first signed 4.0 layout read     | serious  | After the last placement each spare    | ``make idle-power`` on the   |
+|      | 12.57 mW idle against the 12 mW bar: |          | module's flops move to the gated clock | routed layout: 6.39 mW, make |
+|      | its 429 spare flops hung on the      |          | net of the nearest register of their   | signoff of 9d5969c; the      |
+|      | clock ports' nets, so the tree ran   |          | clock. Done before timing-driven       | spare map gives each flop's  |
+|      | ungated branches to all 143 modules  |          | placement, it pulled those registers   | gate                         |
+|      | and they toggled at idle.            |          | toward the fixed spares (placement     |                              |
+|      |                                      |          | +0.465 ns against +0.869 ns), so it    |                              |
+|      |                                      |          | comes after it.                        |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+

@@ -160,6 +160,12 @@ floorplan        Joins the spare flops' clock pins to the clock    Release 3.1's
 place            Scan stitching leaves out the flops with the      Stitched, they would lose the signature by which
                  spare signature (scan data and scan enable on     the scan check and the spacing script know a
                  ties, output open).                               spare.
+place            After the last placement, each spare module's     On the clock port's net the tree ran ungated
+                 flops move to the gated clock net of the nearest  branches to all 143 modules, and idle power read
+                 register of their clock. The stage stops if a     12.57 mW against the 12 mW bar. Moved before
+                 module's clock has no gated register.             timing-driven placement, the fixed spares pulled
+                                                                   the registers of their gated nets toward them
+                                                                   (placement slack +0.465 ns against +0.869 ns).
 set-up and the   The set-up writes a second pair of corners with   Release 3.2 timed 0.12 ns apart with the two
 stages from      sign-off's cell library revision. Placement       revisions (+0.339 ns with sign-off's, +0.219 ns
 placement on     times setup at both slow corners, and the tree,   with the kit's).
@@ -272,8 +278,10 @@ that ignores capacity, lets the detailed router route them, and runs up to three
 mend antenna violations with a diode beside the pin and reroute the nets of any DRC marker.
 
 A new register would be a spare flop. On release 4.0 its CLK already hangs on a leaf that the
-tree built for it, on its module's clock and under no clock gate, so it needs its RESET_B
-joined to the reset net of its neighbours and a place in the nearest chain of its domain. The scan check and shift simulation then see it as a design
+tree built for it, on its module's clock behind the clock gate of the nearest register (the spare
+map gives the gate), so it needs its RESET_B joined to the reset net of its neighbours and a
+place in the nearest chain of its domain. A register that must run while that gate is closed
+takes its clock pin to another leaf net of the domain. The scan check and shift simulation then see it as a design
 flop.
 
 Figures a new block derives again

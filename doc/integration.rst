@@ -351,10 +351,10 @@ clock gates as a packet's first beat reaches the core side of the input FIFO, a 
 ``core_clk`` cycles after ``s_axis`` takes it, and close again 8 cycles after the block has no
 more work, so the current steps up and down with each packet.
 
-On the signed layout sign-off reads 86.45 mW on the workload (clock tree 32.37 mW, leakage
-0.05 mW), 72 mA at 1.2 V. The idle bench reads 12.57 mW (clock tree 8.45 mW, registers
-4.09 mW), over the 12 mW bar, because the spare flops are clocked ungated; release 3.2 read
-6.14 mW. The static drop is 1.199 mV (0.100%) at the assumed landings.
+On the signed layout sign-off reads 79.23 mW on the workload (clock tree 27.55 mW, leakage
+0.05 mW), 66 mA at 1.2 V. The idle bench reads 6.39 mW (clock tree 4.74 mW, registers
+1.62 mW) against the 12 mW bar; release 3.2 read 6.14 mW. The static drop is 1.124 mV (0.094%)
+at the assumed landings.
 
 Spare cells
 -----------
@@ -362,7 +362,8 @@ Spare cells
 The netlist holds 143 spare modules of 24 cells (3,432 cells) on a 230 um grid, for metal-only
 fixes. Every spare input is tied and every spare output is open, and the spare flops' reset is
 held asserted. The spare flops are clocked, 131 modules on ``core_clk`` and 12 on
-``fabric_clk``, and stay off the scan chains, so they add clock load but no scan length. Their
+``fabric_clk``, each behind the clock gate of its nearest register of that clock, and stay off
+the scan chains, so they add gated clock load but no scan length. Their
 outputs are on no net, so the spare pins do not appear in the SPEF. The spare map
 (``doc/spare_map.tsv``) lists every spare cell by module, clock domain, instance, cell and
 place, and for the flops their clock and clock gate. It is generated from release 4.0's final layout by ``make spare-map`` and must be

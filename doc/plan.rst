@@ -994,9 +994,12 @@ than added by an ECO on a routed database. The module is release 3.1's (section 
   before the design is placed, and count in utilization.
 * A grid point on a macro, its halo or the keep-out takes the nearest free sites up to half a
   pitch away, unless a module already stands within 115 um.
-* The flops' clock pins join the clock port's net, so the tree builds their leaves. Modules in
-  the west column within 150 um of the span of the stream and fabric pins are on
-  ``fabric_clk``, and all others on ``core_clk``.
+* The flops' clock pins join the clock port's net at the floorplan. Modules in the west column
+  within 150 um of the span of the stream and fabric pins are on ``fabric_clk``, and all others
+  on ``core_clk``. After the last placement, each module's flops move behind the clock gate of
+  the nearest register of the same clock, so the tree builds them as leaves of a gated net and
+  they stop at idle. Before the last placement this pulled the registers of a gated net toward
+  the module and cost placement 0.4 ns, so it comes after it.
 * Scan stitching leaves out every flop with the spare signature (scan data and scan enable on
   ties, output open), so the spare flops stay off the 16 chains.
 
@@ -1108,17 +1111,20 @@ Outcome
 
 The outline held: 7.14 ns and the 16-cycle pivot chain are met on the 2:3 floorplan with no
 stage added, and no floorplan redesign was needed. ``make signoff`` with ``--record`` in a clean
-clone gave SIGNOFF PASS with 30 checks: setup +0.183 ns and hold +0.135 ns on sign-off's
-parasitics, +0.077 and +0.116 ns with the kit's cell library, 86.45 mW on the workload, IR drop
-0.100%, the step at 9,185 cycles and the die at 8,416,820 um2 in the slot's 8,784,600. The
-spares keep every type within 253.7 um of every logic cell. The views compare with 3.2 as the
-hand-off section asks.
+clone of 9d5969c gave SIGNOFF PASS with 30 checks: setup +0.147 ns and hold +0.136 ns on
+sign-off's parasitics, +0.056 and +0.108 ns with the kit's cell library, 79.23 mW on the
+workload, 6.39 mW idle, IR drop 0.094%, the step at 9,185 cycles and the die at 8,416,820 um2 in
+the slot's 8,784,600. The spares keep every type within 253.7 um of every logic cell. The views
+compare with 3.2 as the hand-off section asks.
 
-Two of the project's targets were missed and are pending. The routed slack on sign-off's
-parasitics lies 0.686 ns below the placement estimate (margin 0.60 ns), and global routing ends
-under its own margin: nets between the bands and the middle region pass the factor rows, which
-placement times as straight wires, and the router's extraction reads weak drivers on those
-wires up to 0.5 ns faster than sign-off's slow corner. Idle power is 12.57 mW against the
-12 mW bar, because the spare flops hang ungated on the clock ports' trees; the next layout
-should hang each spare flop on the gated clock net of its nearest register after the first
-placement. The run record of release 4.0 gives the runs that led here.
+The first signed layout (0159076) read 12.57 mW idle, because the spare flops hung ungated on
+the clock ports' trees. The placement stage now moves each spare module's flops behind the
+clock gate of the nearest register of their clock after the last placement, which brought idle
+power back under the bar.
+
+One of the project's targets is missed and pending. The routed slack on sign-off's parasitics
+lies 0.722 ns below the placement estimate (margin 0.60 ns), and global routing ends under its
+own margin: nets between the bands and the middle region pass the factor rows, which placement
+times as straight wires, and the router's extraction reads weak drivers on those wires up to
+0.5 ns faster than sign-off's slow corner. The run record of release 4.0 gives the runs that
+led here.

@@ -92,6 +92,8 @@ C    reset trees, long-wire repeaters            +0.353     +0.508      +0.085  
 D    extraction with the LEF's via values        +0.360     +0.540      +0.171     +0.135      pass
 E    routed repair aims 0.45 ns (router)         +0.456     +0.614      +0.183     +0.135      pass
 F    E with a 0.8 ns slew limit in repair        +0.464     +0.597      +0.209     +0.128      1 cap pin
+H    E with the spare flops behind clock gates   +0.474     +0.581      +0.147     +0.136      pass
+     (9d5969c, the signed layout)
 ===  ==========================================  =========  ==========  =========  ==========  ===========
 
 Run B put long-wire repeaters into every design repair and let design repair take the weakest
@@ -167,35 +169,72 @@ The gain at sign-off was 0.026 ns against one more stage-margin miss and an elec
 so the slew limit was taken back, and the release is run E's flow. Run G (the limit at the tree
 and global route only) was stopped for lack of time.
 
+Run H
+~~~~~
+
+The first signed layout (run E's flow, 0159076) read 12.565 mW on the idle bench against the
+12 mW bar: the 429 spare flops hung on the clock ports' nets, so the tree ran ungated branches
+to all 143 modules and they toggled at idle. The placement stage now moves each module's flops
+to the gated clock net of the nearest register of the module's own clock
+(``SPARE CLOCKS 429 flops of 143 modules behind 111 clock gates, farthest register 643.7 um
+away; modules core_clk 131, fabric_clk 12``). The four modules farthest from such a register
+(412 to 644 um) are fabric-clock modules east of the stream units, which keep the floorplan's
+domain so that the fabric clock keeps spare flops across the west column.
+
+A first try made the move right after the first placement. The fixed spares then pulled the
+registers of their gated nets toward them in timing-driven placement, and placement read
++0.465 ns against +0.869 ns. Made after the last
+placement instead, the placed design is run E's with ideal clocks (+0.869 ns), and the tree
+builds the spare flops as leaves of the gated nets. A further try that gave each module the
+clock of its nearest gated register of either domain left only 3 modules on ``fabric_clk``
+(9 flops, under the 14 registers that two fixes of release 1.1's size need) and was not kept.
+
+On the routed layout the idle bench read 6.386 mW (clock tree 4.74 mW, registers 1.62 mW), and
+sign-off's workload power fell from 86.45 to 79.23 mW, since the spare flops' leaves now stop
+with their gates during the workload too. Setup at sign-off is +0.147 ns, 0.036 ns under run E,
+with the router's extraction 0.018 ns above it: the gap between the two grew to 0.327 ns. The
+main build and the clean clone of 9d5969c wrote the same final DEF (``5df2c30e...``).
+
 Stage margins
 ~~~~~~~~~~~~~
 
-``make correlation`` on run F (the same placement as run E) judged the stages on sign-off's
+``make correlation`` in the record run of 9d5969c (run H) judged the stages on sign-off's
 parasitics::
 
-   MARGINS routed WNS 0.464 ns on the router's extraction (final.log), 0.209 ns on sign-off's parasitics, judged on 0.209 ns
+   MARGINS routed WNS 0.474 ns on the router's extraction (final.log), 0.147 ns on sign-off's parasitics, judged on 0.147 ns
    stage                WNS  margin  held    drop within
-   placement          0.869    0.60   yes   0.660     NO
-   clock_tree         0.527    0.60    NO   0.318    yes
-   global_route      -0.745    0.05    NO  -0.954    yes
-   detailed_route     0.464    0.45   yes   0.255    yes
+   placement          0.869    0.60   yes   0.722     NO
+   clock_tree         0.679    0.60   yes   0.532    yes
+   global_route      -0.657    0.05    NO  -0.804    yes
+   detailed_route     0.474    0.45   yes   0.327    yes
 
-Two misses stay on run E's flow: the routed slack at sign-off lies more than 0.60 ns below the
-placement estimate, and global routing ends under its own 0.05 ns (its estimate reads 0.6 to
-1 ns below the extracted figure on this outline, on nets that pass the factor rows). They are
-listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits them is the floorplan's
-split of the logic into bands on both sides of the factor rows, with nets between them that
-the placer times as straight wires.
+On run F (the same placement as runs E and H) the same check read a drop of 0.660 ns from
+placement, the tree under its margin (+0.527 ns) and global route at -0.745 ns; on the first
+signed layout (run E) a drop of 0.686 ns and global route at -0.237 ns.
+
+Two misses stay: the routed slack at sign-off lies more than 0.60 ns below the placement
+estimate, and global routing ends under its own 0.05 ns (its estimate reads 0.6 to 1.1 ns below
+the extracted figure on this outline, on nets that pass the factor rows). In run H the global
+route stage's setup repair ended 0.078 ns short of its 0.319 ns aim on its own estimate; the
+hold repairs that follow (about 1,300 buffers), legalization and the incremental global route then
+left -0.657 ns. A setup round after that reroute is the next step for this margin; it was not
+run. They are listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits
+them is the floorplan's split of the logic into bands on both sides of the factor rows, with
+nets between them that the placer times as straight wires, and weak drivers on those wires that
+sign-off's slow corner reads slower than the router's extraction. The placement estimate
+against extraction stays within the correlation target (4.13% on the 2,000 worst paths, limit
+5%; 3.14% on run E).
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of 0159076 with the machine to
-itself, at the default of six jobs, from an empty build folder. It built release 4.0 and,
-beside it, release 3.2 from its tree (its final DEF matched df69beb3...), ran the whole
-sign-off and then the project's checks. It took 5,678 s (94.6 min) with at most 44,752 MiB of
-the machine's 48 GiB in use, so six jobs fit and stay the count. The layout is run E's flow; its
-figures equal run E's on the router's extraction.
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of 9d5969c (run H's flow), at the
+default of six jobs, from an empty build folder. It built release 4.0 and, beside it, release
+3.2 from its tree (its final DEF matched df69beb3...), ran the whole sign-off and then the
+project's checks. It took 7,835 s (130.6 min) with at most 45,105 MiB of the machine's 48 GiB
+in use, so six jobs fit and stay the count; the machine was its own until the project's
+checks, and CI of the next commit ran beside their last 13 minutes. The final DEF
+(``5df2c30e...``) equals that of the main build of the same commit.
 
 Sign-off gave ``SIGNOFF PASS whakatane_ldl_4_0: 30 passed`` (rebuilt, levels, faults and record
 not applicable), and wrote the rows ``whakatane_ldl_4_0`` into ``runs/signoff.csv``:
@@ -203,15 +242,15 @@ not applicable), and wrote the rows ``whakatane_ldl_4_0`` into ``runs/signoff.cs
 ==================================  ==============================================
 Figure (sign-off)                   Value
 ==================================  ==============================================
-Setup, func, slow                   +0.183 ns at 7.14 ns (typical +1.732, fast +2.298)
-Hold, func                          +0.135 ns fast, +0.397 ns slow
-Shift at 25 MHz                     setup +23.205 ns, hold +0.135 ns
-Clock latency, skew, port skew      2.479 ns, 0.525 ns, 0.180 ns; clock slew 149 ps
-Power on the workload               86.45 mW (clock 32.37 mW), 26,858 nJ a workload
-Static IR drop                      1.199 mV (0.100%)
+Setup, func, slow                   +0.147 ns at 7.14 ns (typical +1.639, fast +2.173)
+Hold, func                          +0.136 ns fast, +0.354 ns slow
+Shift at 25 MHz                     setup +22.969 ns, hold +0.136 ns
+Clock latency, skew, port skew      2.702 ns, 0.491 ns, 0.250 ns; clock slew 78 ps
+Power on the workload               79.23 mW (clock 27.55 mW), 24,615 nJ a workload
+Static IR drop                      1.124 mV (0.094%)
 Step, bench                         9,185 cycles, 12 of 12 runs, 98.18% lines, 96.91% branches
 Mutants                             26 of 30, control 15 of 20
-Cells                               145,747 synthesized, 195,639 placed
+Cells                               145,747 synthesized, 196,096 placed
 Die                                 2,368.80 x 3,553.20 um, 8,416,820 um2 (goal 8,784,600)
 Frozen                              ports kept against release 3.2
 ==================================  ==============================================
@@ -224,42 +263,47 @@ Check                               Result                                      
 Floorplan and scan                  32 of 32: 2:3 exact, 62.64% at placement, 195 pins on     pass
                                     the west edge, keep-out empty below TopMetal1, 429 spare
                                     flops off the chains
-Layout (router's extraction)        setup +0.456, hold +0.116 ns, no DRC marker               pass
+Layout (router's extraction)        setup +0.474, hold +0.122 ns, no DRC marker               pass
 Four-state after reset              348 samples                                               pass
 Scan shift                          16 chains at 25 MHz                                       pass
-Correlation, 2,000 paths            3.14% (limit 5%)                                          pass
-Stage margins                       placement drop 0.686 ns (limit 0.60), global route        miss
-                                    -0.237 ns (margin 0.05)
-Cell library revisions              8 of 8: func slow +0.183 ns (0.1.3) and +0.077 ns         pass
-                                    (0.1.4), fast hold +0.135 and +0.116 ns
+Correlation, 2,000 paths            4.13% (limit 5%)                                          pass
+Stage margins                       placement drop 0.722 ns (limit 0.60), global route        miss
+                                    -0.657 ns (margin 0.05)
+Cell library revisions              8 of 8: func slow +0.147 ns (0.1.3) and +0.056 ns         pass
+                                    (0.1.4), fast hold +0.136 and +0.108 ns
 Hand-off views and read-back        11 of 11 read back, abstract with 195 pins on the west    pass
                                     edge, blocked outside the keep-out
 View comparison with 3.2            same ports, every arc, 4 scan_en arcs added in each       pass
                                     shift view, every port within budget
-Idle power                          12.565 mW (bar 12 mW)                                     miss
+Idle power                          6.386 mW (bar 12 mW)                                      pass
 Spare spacing                       14 of 14, largest 253.7 um (limit 300)                    pass
 ==================================  ========================================================  =======
 
-The make target failed on the two misses, which ``signoff/pending`` lists
-(``stage_margins_4_0`` and ``idle_power_4_0``). ``signoff run signoff/whakatane_ldl_4_0.toml
---release -j 6`` on the same build then gave ``SIGNOFF PASS whakatane_ldl_4_0: 31 passed`` with
-the record 18 of 18, in 3,632 s (at most 45,449 MiB in use).
+The make target failed on the stage margins, which ``signoff/pending`` lists
+(``stage_margins_4_0``). ``signoff run signoff/whakatane_ldl_4_0.toml --release -j 6`` on the
+same build then gave ``SIGNOFF PASS whakatane_ldl_4_0: 31 passed`` with the record 18 of 18, in 4,249 s
+(at most 46,441 MiB in use).
+
+The first signed layout (0159076, run E's flow) passed the same sign-off with 30 checks (setup
++0.183 ns, hold +0.135 ns, 86.45 mW, IR 0.100%) in a ``make signoff`` of 5,678 s at
+44,752 MiB, and ``--release`` with 31 checks and the record 18 of 18; the project's checks then
+missed the stage margins and idle power (12.565 mW). Its rows were replaced by run H's.
 
 Idle power
 ~~~~~~~~~~
 
-::
+Run H, on the routed layout (``make idle-power`` in the record run)::
 
    group                mW   share
-   clock tree       8.4534   67.3%
-   registers        4.0877   32.5%
-   total           12.5653
+   clock tree       4.7423   74.3%
+   registers        1.6198   25.4%
+   SRAM             0.0050    0.1%
+   logic            0.0189    0.3%
+   total            6.3860
 
-Release 3.2 read 6.14 mW. The 429 spare flops hang on the clock ports' nets, so the tree runs
-ungated branches to all 143 modules and every one of them toggles at idle, where release 3.1's
-spares sat behind the clock gates of their neighbours (309 of 321). The next layout should join
-each spare flop's clock to the gated net of its nearest register after the first placement,
-which keeps the tree building their leaves.
+Release 3.2 read 6.14 mW and the first signed 4.0 layout 12.565 mW (clock tree 8.45 mW,
+registers 4.09 mW), whose spare flops hung on the clock ports' nets. Run H's spare flops sit
+behind the clock gates of their neighbours, as release 3.1's did (309 of 321 there, all 429 here).
 
 Settings fitted again
 ---------------------
@@ -277,10 +321,13 @@ Spares
 
 The spare map (``doc/spare_map.tsv``) is generated from the signed layout: 2,574 spares (the
 module cells less the ties) in 143 modules, 131 modules and 393 flops on ``core_clk``, 12 and 36
-on ``fabric_clk``. Every type lies within 253.7 um of every logic cell, with at least 15 spare
-flops and 65 spare gates within 750 um of any cell.
+on ``fabric_clk``, each flop with its clock and the clock gate it hangs behind (111 gates).
+Every type lies within 253.7 um of every logic cell, with at least 15 spare flops and 65 spare
+gates within 750 um of any cell.
 
 Not run
 -------
 
-The earlier releases' whole sign-offs; release 1.0's mutation row; run G (the slew limit at the tree and global route only).
+The earlier releases' whole sign-offs; run G (the slew limit at the tree and global route
+only). Release 1.0's mutation row was tried again with sign-off 1.6d (``--only mutants`` in the
+released tree, 527 s): 25 of 30, the same five proofs ending empty (``runs/mutants_proofs.rst``).

@@ -54,3 +54,7 @@ run_4_0_F,ab0e0c5 (trial),routed and sign-off slack,4,,,0.209,,0.128,0,0,"0.8 ns
 signoff_record_4_0,0159076,whole sign-off in a clean clone,4,145747,,0.183,0,0.135,0,0,"make signoff --record: SIGNOFF PASS 30 checks, 5,678 s, peak 44,752 MiB; correlation 3.14%; stage margins missed (drop 0.686 ns, global route -0.237 ns); idle 12.565 mW missed; library revisions 8 of 8"
 ci_4_0,0159076,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,136 s (18.9 min), empty HOME"
 signoff_release_4_0,0159076,whole sign-off --release,4,145747,,0.183,0,0.135,0,0,"SIGNOFF PASS 31 checks, record 18 of 18, 3,632 s, on the record run's build"
+run_4_0_H_early,uncommitted trial before 9d5969c,routed and sign-off slack,4,,,,,,0,0,"spare flops moved to gated clock nets right after the first placement: placement +0.465 ns (from +0.869), the fixed spares pulling the registers of their gated nets; idle 5.77 mW after the tree; stopped, the move put after the last placement"
+signoff_record_4_0_H,9d5969c,whole sign-off in a clean clone,4,145747,,0.147,0,0.136,0,0,"make signoff --record: SIGNOFF PASS 30 checks, 7,835 s, peak 45,105 MiB; spare flops behind clock gates: idle 6.386 mW, workload 79.23 mW; correlation 4.13%; stage margins missed (drop 0.722 ns, global route -0.657 ns); library revisions 8 of 8; final DEF equal to the main build's"
+ci_4_0_H,52f7988,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,440 s (24.0 min), empty HOME, beside the record run's project checks and the start of --release"
+signoff_release_4_0_H,9d5969c,whole sign-off --release,4,145747,,0.147,0,0.136,0,0,"SIGNOFF PASS 31 checks, record 18 of 18, 4,249 s, peak 46,441 MiB, on the record run's build"

@@ -97,17 +97,17 @@ whakatane_ldl_3_2,timed_endpoints,132707
 whakatane_ldl_3_2,wire_length_um,1.50231e+07
 whakatane_ldl_4_0,bench_lanes,4
 whakatane_ldl_4_0,bench_step_cycles,9185
-whakatane_ldl_4_0,cell_area_um2,3.51875e+06
+whakatane_ldl_4_0,cell_area_um2,3.49202e+06
 whakatane_ldl_4_0,core_area_um2,8.29192e+06
 whakatane_ldl_4_0,die_area_um2,8.41682e+06
 whakatane_ldl_4_0,excepted_endpoints,716
 whakatane_ldl_4_0,exceptions,14
-whakatane_ldl_4_0,hold_slack_ns,0.134609
+whakatane_ldl_4_0,hold_slack_ns,0.1359
 whakatane_ldl_4_0,max_delays_ns,47.14
 whakatane_ldl_4_0,period_ns,7.14
-whakatane_ldl_4_0,power_mw,86.4475
-whakatane_ldl_4_0,setup_slack_ns,0.183483
+whakatane_ldl_4_0,power_mw,79.2288
+whakatane_ldl_4_0,setup_slack_ns,0.146501
 whakatane_ldl_4_0,step_cycle_margin,10415
 whakatane_ldl_4_0,synth_cells,145747
 whakatane_ldl_4_0,timed_endpoints,132707
-whakatane_ldl_4_0,wire_length_um,1.67362e+07
+whakatane_ldl_4_0,wire_length_um,1.67829e+07

@@ -13,7 +13,7 @@ next chip: release 3.2's function (`status_step_done` as a level) on a 2:3 outli
 ![Release 4.0 placed](doc/layout.png) ![Release 4.0 final](doc/layout_final.png)
 
 The pictures are release 4.0's placed design before the clock tree and its final layout
-(`make signoff` build of 0159076 in a clean clone): SRAMs in blue, the southeast keep-out in dark blue, the 143 spare modules among
+(`make signoff` build of 9d5969c in a clean clone): SRAMs in blue, the southeast keep-out in dark blue, the 143 spare modules among
 the cells, every pin on the west edge. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
 the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows release 3.1).
 
@@ -21,7 +21,7 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 4.0 | mainline (`make gds`), signed at 0159076 | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design; final DEF 8f2e1e8a... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss stage margins and idle power (pending) | setup +0.183 ns at 7.14 ns, hold +0.397/+0.135 ns, 86.45 mW at 140 MHz, idle 12.57 mW (bar 12 mW, missed), 26,858 nJ a workload, IR 0.100%, mutants 26 of 30 |
+| 4.0 | mainline (`make gds`), signed at 9d5969c | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design, their flops behind clock gates; final DEF 5df2c30e... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss the stage margins (pending) | setup +0.147 ns at 7.14 ns, hold +0.354/+0.136 ns, 79.23 mW at 140 MHz, idle 6.39 mW (bar 12 mW), 24,615 nJ a workload, IR 0.094%, mutants 26 of 30 |
 | 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
 | 3.0 | tree of ae6f41d (`make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
@@ -71,34 +71,40 @@ records the runs.
   55.5% (limit 70%), setup +0.869 ns with ideal clocks; 653 and 700 nets cross the two factor
   row pairs against 3,162 vertical tracks in the west column.
 - Spares: 143 modules of release 3.1's kind (3,432 cells) placed fixed on a 230 um grid before
-  the design, flops clocked from the clock ports (131 modules on `core_clk`, 12 on `fabric_clk`)
-  and left off the 16 chains (429 flops); every type within 253.7 um of every logic cell
-  (limit 300).
+  the design (131 modules on `core_clk`, 12 on `fabric_clk`), flops left off the 16 chains
+  (429 flops) and, after the last placement, moved behind the clock gate of the nearest register
+  of their clock (111 gates), so the tree builds them as gated leaves; every type within
+  253.7 um of every logic cell (limit 300).
 - Closure: the reset nets got trees by location (design repair had chained 40 buffers over
   6 ns); long wires get repeaters before timing repair; the routed stages extract with the
   technology LEF's via resistances (the estimates' fitted 2 ohm a cut had halved the slew of
-  4 mm nets); hold repair also times the reset ports' removal as shift mode does; the clock tree
-  and global-route repairs hold nets under 0.8 ns of slew; the repair on extracted wires aims at
-  0.45 ns. Clock wire shares were refitted on the first 2:3 route; the SRAM clock lead of
+  4 mm nets); hold repair also times the reset ports' removal as shift mode does; the repair on
+  extracted wires aims at 0.45 ns (a 0.8 ns slew limit in the tree and routing stages, run F,
+  was taken back); the spare flops move behind clock gates after the last placement. Clock wire shares were refitted on the first 2:3 route; the SRAM clock lead of
   1.30 ns stayed, since read and write paths came out balanced.
 - Libraries: every stage from placement on times and repairs at the slow and fast corners of
   both cell library revisions, the kit's (0.1.4) and sign-off's (0.1.3).
-- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 0159076, with the
-  machine to itself, built release 4.0 and release 3.2 from its tree and gave SIGNOFF PASS with
-  30 checks (setup +0.183 ns and hold +0.135 ns at 7.14 ns, shift +23.20/+0.135 ns, 86.45 mW,
-  IR 0.100%, mutants 26 of 30 and 15 of 20, frozen ports against 3.2, die 8,416,820 um2 against
-  the slot's 8,784,600). Of the project's checks, floorplan and scan (32 of 32), layout,
-  four-state, scan shift, correlation (3.14%), both cell library revisions (8 of 8; 0.1.4 slow
-  setup +0.077 ns), hand-off views, view comparison with 3.2 and spare spacing passed; stage
-  margins and idle power missed. The run took 5,678 s with at most 44,752 MiB in use.
-  `signoff run signoff/whakatane_ldl_4_0.toml --release -j 6` on that build then gave SIGNOFF
-  PASS with 31 checks and the record 18 of 18 (3,632 s). The sign-off command signs release 4.0;
-  the two project misses stay open.
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 9d5969c, with the
+  machine to itself until the project's checks, built release 4.0 and release 3.2 from its tree
+  and gave SIGNOFF PASS with 30 checks (setup +0.147 ns and hold +0.136 ns at 7.14 ns, shift
+  +22.97/+0.136 ns, 79.23 mW, IR 0.094%, mutants 26 of 30 and 15 of 20, frozen ports against
+  3.2, die 8,416,820 um2 against the slot's 8,784,600). Of the project's checks, floorplan and
+  scan (32 of 32), layout, four-state, scan shift, correlation (4.13%), both cell library
+  revisions (8 of 8; 0.1.4 slow setup +0.056 ns), hand-off views, view comparison with 3.2, idle
+  power (6.386 mW) and spare spacing passed; the stage margins missed. The run took 7,835 s
+  with at most 45,105 MiB in use; CI ran beside its last 13 minutes. `signoff run
+  signoff/whakatane_ldl_4_0.toml --release -j 6` on that build then gave SIGNOFF PASS with 31 checks and the record 18 of 18 (4,249 s, at most 46,441 MiB in use). The
+  main build and the clean clone wrote the same final DEF (5df2c30e...).
+- The first signed layout, of 0159076, had the spare flops on the clock ports' nets and read
+  12.57 mW idle; the flops now move behind the clock gate of their nearest register after the
+  last placement, which also took the workload from 86.45 to 79.23 mW (run record, run H).
 
-Open for release 4.0: the stage margins on sign-off's parasitics (routed +0.183 ns against
-placement's +0.869 ns, a drop of 0.686 ns against 0.60; global route under its margin) and idle
-power (12.57 mW against 12 mW, from the ungated spare flops), both in `signoff/pending` with their
-causes; release 1.0's mutation row stays (`tool:`, not tried again in this release).
+Open for release 4.0: the stage margins on sign-off's parasitics (routed +0.147 ns against
+placement's +0.869 ns, a drop of 0.722 ns against 0.60; global route at -0.657 ns under its
+0.05 ns margin), in `signoff/pending` with the cause (the global-route figure is read after
+that stage's hold repairs, legalization and incremental reroute, which follow its setup repair;
+a setup round after the reroute is the next step, not run); release 1.0's mutation row stays
+(`tool:`, tried again with sign-off 1.6d in this release with the same result).
 
 ### Release 3.2
 
@@ -309,7 +315,7 @@ release 2.0 figures from its recorded sign-off and the project's checks on the l
 (`runs/release_3_0.rst`), release 3.1 figures from its recorded sign-off in a clean clone of
 3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), and release 3.2 figures
 from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 3f14ddc) and the project's checks of that run (`runs/release_3_2.rst`), and release 4.0 figures from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of 0159076) and the project's checks of that run (`runs/release_4_0.rst`), unless
+clean clone of 9d5969c) and the project's checks of that run (`runs/release_4_0.rst`), unless
 the run column says otherwise. Releases 3.0 to 4.0 run `core_clk` at 7.14 ns.
 
 | Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 4.0 | Run |
@@ -317,20 +323,20 @@ the run column says otherwise. Releases 3.0 to 4.0 run `core_clk` at 7.14 ns.
 | Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
 | Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | 12 of 12 runs, 98.18% lines, 96.91% branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | 26 of 30, 15 of 20 control | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.183 ns at 7.14 ns; +0.077 ns with the kit library 0.1.4 | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.397 ns slow, +0.135 ns fast (0.1.4: +0.116 ns) | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +23.20 ns, +0.135 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.180 ns; views compared with 3.2, 4 `scan_en` arcs added | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.147 ns at 7.14 ns; +0.056 ns with the kit library 0.1.4 | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.354 ns slow, +0.136 ns fast (0.1.4: +0.108 ns) | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +22.97 ns, +0.136 ns | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.250 ns; views compared with 3.2, 4 `scan_en` arcs added | sign-off |
 | DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
 | 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | 2:3 outline of the next chip: 2,368.80 x 3,553.20 um (8,416,800 um2, slot 8,784,600), 62.6% at the trial placement | sign-off goal, `check_floorplan.py` |
 | ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | new layout; ports kept against 3.2 (names and directions, on the west edge) | sign-off frozen and goals |
 | Keep-out, pins on their edge, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | 32 of 32 pass (west edge, southeast keep-out, 2:3), 429 spare flops off the chains, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
 | No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | pass | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.100% (1.199 mV) | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 3.14% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.183 ns, drop 0.686 against 0.60; global route -0.237 ns), held on the router's (routed +0.456 ns); pending | `make correlation` |
-| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | 145,747 synthesized, 195,639 placed | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 86.45 mW at 140 MHz (clock 32.37 mW); 26,858 nJ a workload; idle 12.57 mW, over the 12 mW bar (pending) | sign-off, `make idle-power` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.094% (1.124 mV) | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 4.13% | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.147 ns, drop 0.722 against 0.60; global route -0.657 ns), held on the router's (routed +0.474 ns) but for global route; pending | `make correlation` |
+| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | 145,747 synthesized, 196,096 placed | sign-off |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 79.23 mW at 140 MHz (clock 27.55 mW); 24,615 nJ a workload; idle 6.39 mW (bar 12 mW) | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -349,7 +355,7 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   sign-off checks `lock,design,bench,mutants,coverage` (four jobs); and the model tests, the unit
   benches, the four-state check, the bench at `LANES` 8 and 9 and `lock,design,bench`. The
   rebuilds of releases 3.0 to 3.2, the whole sign-off, correlation, the library revisions, the
-  view comparison and idle power run only at a release (`make signoff`). CI of commit 0159076 in a clean clone, with an empty HOME, passed in 1,136 s (18.9 min), while the project's checks of the record run ended beside it.
+  view comparison and idle power run only at a release (`make signoff`). `.ci/run` first checks for 8 GB free under `build/` (`CI_MIN_FREE_GB`), since a full disk once stopped a CI run midway. CI of commit 52f7988 in a clean clone, with an empty HOME, passed in 1,440 s (24.0 min), while the project's checks of the record run and the start of `--release` ran beside it; alone, CI of 0159076 took 1,136 s.
 - `make release-3.0`, `release-3.1`, `release-3.2`, `release-2.0`, `release-1.0` and
   `release-1.1` rebuild the earlier releases and check their final DEFs byte for byte. The
   metal-only and antenna trials of releases 3.1 and 3.2 run in the tree of ae6f41d (`make -C
@@ -362,7 +368,7 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   scan shift, correlation and stage margins, cell library revisions, hand-off views, view
   comparison with release 3.2, idle power and spare spacing. `SIGNOFF_FLAGS` passes `--record`
   or `--release`, which the command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job
-  count. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 0159076: 5,678 s (94.6 min) from an empty build folder through both builds, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 44,752 MiB of the machine's memory in use. The target failed on the two project misses above.
+  count. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 9d5969c: 7,835 s (130.6 min) from an empty build folder through both builds, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 45,105 MiB of the machine's memory in use. The target failed on the stage-margin miss above.
 - The earlier releases' sign-offs are targets of their own, each with the date of its last whole
   run: `make release-3.2-signoff` (2026-12-24), `release-3.1-signoff` (2026-12-24),
   `release-3.0-signoff` (2026-12-24), and `make release-signoff` for release 2.0 (2026-12-24)
@@ -506,17 +512,21 @@ Each entry names the release on which it was measured or seen.
   pass the west column or climb to TopMetal1 over the factor rows.
 - Release 4.0: the spare grid leaves out points on a macro, its halo or the keep-out where a
   module already stands within 115 um; the spacing check on the final layout is what shows that
-  every logic cell keeps every type within 300 um. The spare flops are ungated on their clock
-  port's tree, and the 12 modules on `fabric_clk` are chosen by position (west column beside
-  the stream pins), not by the logic around them.
+  every logic cell keeps every type within 300 um. The 12 modules on `fabric_clk` are chosen by
+  position (west column beside the stream pins), not by the logic around them, so four of them
+  hang on a fabric-clock gate 412 to 644 um away. Each spare flop is behind the clock gate of
+  its nearest register of that clock: a fix that needs a register running while that gate is
+  closed moves the flop's CLK to another leaf net.
 - Release 4.0: the plan's utilization band (60.5 to 63.5%) is held at the trial placement
   (62.6%); the clock tree, hold and repair buffers bring the final layout to about 65.5% by the
   same measure.
 - Release 4.0: the SRAM clock lead stayed at 1.30 ns after one 2:3 route showed read and write
   paths balanced (+0.80 and +0.88 ns at sign-off on run A); it was not swept.
-- Release 4.0: idle power 12.57 mW misses the 12 mW bar (release 3.2: 6.14 mW), since the spare
-  flops hang ungated on the clock ports' trees (`signoff/pending`, `idle_power_4_0`).
 - Release 4.0: a trial build of run E's flow in another build folder (`build/trial5`) and the
-  signed build gave the same stage slacks but final DEFs of different cell counts (469,922 and
-  467,141 components); the cause was not examined.
+  first signed build gave the same stage slacks but final DEFs of different cell counts (469,922
+  and 467,141 components); the cause was not examined. For 9d5969c the main build and the clean
+  clone of `make signoff` wrote the same final DEF.
+- Release 4.0: the whole sign-off at six jobs leaves little memory: `--release` of 9d5969c
+  peaked at 46,441 MiB of the machine's 48 GiB (memory in use on the whole machine, sampled
+  every 10 s). Nothing else may run beside it; a smaller machine needs fewer jobs.
 - No locked limit was found to misstate the requirements.
