@@ -94,6 +94,8 @@ E    routed repair aims 0.45 ns (router)         +0.456     +0.614      +0.183  
 F    E with a 0.8 ns slew limit in repair        +0.464     +0.597      +0.209     +0.128      1 cap pin
 H    E with the spare flops behind clock gates   +0.474     +0.581      +0.147     +0.136      pass
      (9d5969c, the signed layout)
+I    H with a setup round after the global       +0.465     +0.609      +0.234     +0.114      not run
+     route's reroute (trial, not signed)
 ===  ==========================================  =========  ==========  =========  ==========  ===========
 
 Run B put long-wire repeaters into every design repair and let design repair take the weakest
@@ -217,8 +219,16 @@ estimate, and global routing ends under its own 0.05 ns (its estimate reads 0.6 
 the extracted figure on this outline, on nets that pass the factor rows). In run H the global
 route stage's setup repair ended 0.078 ns short of its 0.319 ns aim on its own estimate; the
 hold repairs that follow (about 1,300 buffers), legalization and the incremental global route then
-left -0.657 ns. A setup round after that reroute is the next step for this margin; it was not
-run. They are listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits
+left -0.657 ns.
+
+A trial (run I, in a build of its own, not signed and not in the flow) added one setup round
+after that reroute: ``global_route -start_incremental``, ``repair_timing -setup`` at the same
+aim, legalization and ``global_route -end_incremental``. Global route then ended at -0.068 ns
+(one endpoint), the router's extraction read +0.465 ns and hold +0.100 ns fast, and
+``signoff run --only parasitics,slack`` on its final layout read setup +0.234 ns and hold
++0.114 ns. Against placement's +0.869 ns that is a drop of 0.635 ns: both margins come within
+0.12 ns of their limits but still miss, so the round alone does not close the item, and it
+needs a whole sign-off before it can enter the flow. They are listed in ``signoff/pending`` as ``stage_margins_4_0``. What limits
 them is the floorplan's split of the logic into bands on both sides of the factor rows, with
 nets between them that the placer times as straight wires, and weak drivers on those wires that
 sign-off's slow corner reads slower than the router's extraction. The placement estimate

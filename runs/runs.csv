@@ -58,3 +58,4 @@ run_4_0_H_early,uncommitted trial before 9d5969c,routed and sign-off slack,4,,,,
 signoff_record_4_0_H,9d5969c,whole sign-off in a clean clone,4,145747,,0.147,0,0.136,0,0,"make signoff --record: SIGNOFF PASS 30 checks, 7,835 s, peak 45,105 MiB; spare flops behind clock gates: idle 6.386 mW, workload 79.23 mW; correlation 4.13%; stage margins missed (drop 0.722 ns, global route -0.657 ns); library revisions 8 of 8; final DEF equal to the main build's"
 ci_4_0_H,52f7988,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,440 s (24.0 min), empty HOME, beside the record run's project checks and the start of --release"
 signoff_release_4_0_H,9d5969c,whole sign-off --release,4,145747,,0.147,0,0.136,0,0,"SIGNOFF PASS 31 checks, record 18 of 18, 4,249 s, peak 46,441 MiB, on the record run's build"
+run_4_0_I,uncommitted trial on afb0413,routed and sign-off slack,4,,,0.234,,0.114,0,0,"one setup round after the global route stage's hold repairs and incremental reroute: global route -0.068 ns (from -0.657), router +0.465 ns, signoff --only parasitics,slack +0.234 ns setup and +0.114 ns hold; drop from placement 0.635 ns, both stage margins still missed; not in the flow"

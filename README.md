@@ -103,7 +103,9 @@ Open for release 4.0: the stage margins on sign-off's parasitics (routed +0.147 
 placement's +0.869 ns, a drop of 0.722 ns against 0.60; global route at -0.657 ns under its
 0.05 ns margin), in `signoff/pending` with the cause (the global-route figure is read after
 that stage's hold repairs, legalization and incremental reroute, which follow its setup repair;
-a setup round after the reroute is the next step, not run); release 1.0's mutation row stays
+a trial with one setup round after the reroute read -0.068 ns at global route and +0.234 ns at
+sign-off, a drop of 0.635 ns, still short of both; run I in the run record, not in the flow);
+release 1.0's mutation row stays
 (`tool:`, tried again with sign-off 1.6d in this release with the same result).
 
 ### Release 3.2
