@@ -336,9 +336,9 @@ domains through two-flop synchronizers (specification, section Status outputs).
   that polls the level more slowly can miss it, so the chip's interrupt controller must latch
   the synchronized rising edge rather than wait on the level, and a polling host should read
   ``status_busy`` with it.
-* Resets. A core reset clears the level at once. A fabric reset clears it when the core-side
-  abort takes effect, two ``core_clk`` edges after ``fabric_rst_n`` falls, and no RESULT raises
-  it from then on. A RESULT whose last write falls in the core cycle after the fabric reset was
+* Resets. A core reset clears the level at once. A fabric reset clears it at the edge after the
+  core-side abort takes effect, the third ``core_clk`` edge after ``fabric_rst_n`` falls, and no
+  RESULT raises it from then on. A RESULT whose last write falls in the core cycle after the fabric reset was
   asserted still raises it for one cycle, since the core has not yet seen the reset.
 * Timing. The status outputs keep their 3.5 ns output budget at 140 MHz.
 

@@ -92,6 +92,8 @@ Clocks
 
 The two clocks have no frequency or phase relation. The figures in cycles given below
 (reset timing and step_cycles) hold at the maximum frequencies of the port table.
+``fabric_clk`` may stop at any time outside a fabric reset, and ``core_clk`` while
+``status_busy`` is 0. ``core_clk`` must run during a fabric reset.
 
 Release 3.0 is the 140 MHz speed grade of the block. Releases 2.0 and earlier run
 ``core_clk`` at 127.5 MHz (7.84 ns) at most, with the same ports, function and cycle counts.
@@ -352,7 +354,8 @@ The columns are then eliminated in order.
 A NaN pivot fails both compares and is replaced. Every accumulator acc(i,m) receives its
 updates in increasing k, one from each pivot k with m in R(k) and with i in R(k) or i = n, and nothing
 else writes it. This order fixes every rounding. Updates of different accumulators may run in
-any order, so the lane count does not change any result. The mask must include the fill.
+any order, so the lane count does not change any result. A mask without its fill is accepted,
+but x then does not solve A x = b.
 An update that lands on a row outside R(m) is still made and counts for the non-finite flag,
 but its value is never used.
 
@@ -451,7 +454,10 @@ The status outputs are registers on ``core_clk`` that are never clock-gated.
 | ``status_busy``        | 0      | 1 from the core cycle after the parser takes header  |
 |                        |        | beat 0 of a packet until its reply has been written  |
 |                        |        | into the output FIFO, and while the remainder of a   |
-|                        |        | cut input packet is discarded after a core reset     |
+|                        |        | cut input packet is discarded after a core reset.    |
+|                        |        | Falls at the second ``core_clk`` edge after the edge |
+|                        |        | that writes the reply's last beat, one edge after    |
+|                        |        | ``status_step_done`` rises for a RESULT.             |
 +------------------------+--------+------------------------------------------------------+
 | ``status_configured``  | 0      | Cleared when the parser takes header beat 0 of a     |
 |                        |        | CONFIG. Set when a CONFIG has passed every check     |
@@ -461,6 +467,10 @@ The status outputs are registers on ``core_clk`` that are never clock-gated.
 | ``status_error``       | 0      | Code of the last reply written into the output FIFO: |
 |                        |        | 0 for CONFIG_OK and RESULT, the code of an ERROR, 7  |
 |                        |        | after a CUT beat. Kept through a fabric reset.       |
+|                        |        | Changes at the first ``core_clk`` edge after the     |
+|                        |        | edge that writes the reply's last beat, so a RESULT  |
+|                        |        | that a fabric reset flushes before its last beat     |
+|                        |        | leaves the earlier code.                             |
 +------------------------+--------+------------------------------------------------------+
 | ``status_step_done``   | 0      | From release 3.2 a level. Rises at the first         |
 |                        |        | ``core_clk`` edge after the edge that writes the     |
@@ -471,7 +481,8 @@ The status outputs are registers on ``core_clk`` that are never clock-gated.
 |                        |        | one cycle at the same edge instead.                  |
 +------------------------+--------+------------------------------------------------------+
 
-The two status outputs can never change towards each other in one edge. The next header can
+``status_step_done`` rises one edge before ``status_busy`` falls, and falls at the edge at
+which ``status_busy`` rises. The next header can
 be taken only after the acknowledge of the RESULT has crossed to ``fabric_clk``, so
 ``status_step_done`` always rises at least one edge before ``status_busy`` rises.
 
@@ -749,7 +760,9 @@ each FIFO has been cleared before a fabric reset is released. For that reason ``
 must run during a fabric reset.
 
 After the later of the two releases, ``s_axis_tready`` rises no earlier than 4 and no later
-than 16 ``fabric_clk`` cycles later. The host may transfer in the first cycle in which
+than 16 ``fabric_clk`` cycles later, unless a packet whose tlast was taken before a core reset
+is still to be answered, in which case it rises once that packet's reply is written. The host
+may transfer in the first cycle in which
 ``s_axis_tready`` is 1. A CUT beat completes the reply of the cut packet, so when it finds the
 output FIFO full, ``s_axis_tready`` rises only after the host has read enough for the CUT beat
 to be written.
