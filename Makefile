@@ -8,10 +8,11 @@ DESIGN := design.json
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 export CORE_PERIOD_NS := $(shell $(PYTHON) scripts/core_period.py $(DESIGN))
 
-# The mainline builds release 4.0 in build/pnr: release 3.2's function on the 2:3 outline of the
-# next chip, with the spare modules placed by the flow. Releases 3.0, 3.1 and 3.2 are rebuilt from
-# the tree of their last commit (section RELEASES 3.0 TO 3.2), and releases 1.0, 1.1 and 2.0 from
-# their own trees (sections RELEASES 1.0 AND 1.1, and RELEASE 2.0).
+# The mainline builds release 4.1 in build/pnr: release 4.0 with its function repairs, on the 2:3
+# outline of the next chip, with the spare modules placed by the flow. Release 4.0 is rebuilt from
+# the tree of its last commit (section RELEASE 4.0), releases 3.0, 3.1 and 3.2 from theirs
+# (section RELEASES 3.0 TO 3.2), and releases 1.0, 1.1 and 2.0 from their own trees (sections
+# RELEASES 1.0 AND 1.1, and RELEASE 2.0).
 WORK := build
 
 include tools/tools.mk
@@ -257,7 +258,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.sdc: $(filter %.spef,$(HANDO
 
 .PHONY: ci test-model unit-benches bench-lanes signoff-function signoff-bench signoff-early signoff signoff-layout cases
 
-SIGNOFF_CONFIG := signoff/$(TOP)_4_0.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_4_1.toml
 MODEL_TESTS := tests/model
 SIGNOFF_OUT := $(WORK)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -266,10 +267,13 @@ test-model: $(RTL_FILES)
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_TESTS)
 
 # Unit benches of the FP32 pipelines, pivot unit, stream FIFOs and SRAM wrappers, with their
-# clock-gate enables and idle flags
+# clock-gate enables and idle flags, the core reset against the link registers of core_clk, and
+# the runs of the top-level bench beyond the twelve that design.json holds
 unit-benches: $(RTL_FILES)
 	tests/unit/run_fp32.sh --out $(WORK)/unit/fp32
 	tests/unit/run_gates.sh --out $(WORK)/unit/gates
+	tests/unit/run_reset_crossing.sh --out $(WORK)/unit/reset_crossing
+	tests/unit/run_top_runs.sh --out $(WORK)/unit/top_runs
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -284,9 +288,9 @@ signoff-function:
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
-# CI runs three jobs side by side: release 4.0's layout with its checks, its function checks, and
+# CI runs three jobs side by side: release 4.1's layout with its checks, its function checks, and
 # the other tests. A job takes four threads, or eight in synthesis and detailed routing. The
-# rebuilds of releases 3.0 to 3.2 and the whole sign-off run only at a release.
+# rebuilds of releases 3.0 to 4.0 and the whole sign-off run only at a release.
 CI_JOBS ?= 3
 
 ci:
@@ -317,8 +321,8 @@ ci-final: $(PNR_DIR)/chains.txt $(RTL_FILES)
 signoff-bench: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# make signoff signs the mainline's current release, 4.0: its build, the whole sign-off and the
-# project's own checks. Each earlier release has a target of its own (release-3.2-signoff,
+# make signoff signs the mainline's current release, 4.1: its build, the whole sign-off and the
+# project's own checks. Each earlier release has a target of its own (release-4.0-signoff, release-3.2-signoff,
 # release-3.1-signoff, release-3.0-signoff, release-signoff for 2.0, 1.0 and 1.1), and release-signoff-all runs them
 # all. Any failure fails the target. A release runs it twice: SIGNOFF_FLAGS=--record writes the
 # figures, and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags
@@ -328,16 +332,17 @@ SIGNOFF_FLAGS ?=
 # peak at about 42 GB
 SIGNOFF_JOBS ?= 6
 
-# Release 3.2's final layout is the start of the frozen check and its views the reference of the
-# view comparison, so its tree is built beside release 4.0
+# Release 4.0's final layout is the start of the frozen check and its views the reference of the
+# view comparison, so its tree is built beside release 4.1
 signoff:
-	$(MAKE) -j 2 gds release-3.2
+	$(MAKE) -j 2 gds release-4.0
 	$(MAKE) signoff-layout
 
 .PHONY: release-signoff-all
 release-signoff-all:
 	status=0; \
 	$(MAKE) signoff || status=1; \
+	$(MAKE) release-4.0-signoff || status=1; \
 	$(MAKE) release-3.2-signoff || status=1; \
 	$(MAKE) release-3.1-signoff || status=1; \
 	$(MAKE) release-3.0-signoff || status=1; \
@@ -531,6 +536,31 @@ spare-map: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_map.py --def $< --setup $(TECH_SETUP) --out doc/spare_map.tsv
 
 # =============================================================================
+# RELEASE 4.0
+# =============================================================================
+# Rebuilt from the whole tree of the last commit before the mainline took release 4.1's repairs
+# (make gds there, build/pnr), and its final DEF must equal the signed one byte for byte. Its
+# sign-off builds release 3.2 inside that tree, as its own make does.
+
+.PHONY: release-4.0-tree release-4.0 release-4.0-signoff
+
+RELEASE_4_0_COMMIT := e1bcff7c31817f29980b296b767be7aac2149d4d
+RELEASE_4_0_DIR := build/release_4_0
+RELEASE_4_0_DEF := 5df2c30e440fa90b85bb663d051b09ac912aaccf20fc8f028e807cfa56be9aee
+RELEASE_4_0_MAKE := GIT_DIR=$(abspath .git) env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_4_0_DIR)
+
+release-4.0-tree:
+	scripts/released_tree.sh $(RELEASE_4_0_COMMIT) $(RELEASE_4_0_DIR)
+	@mkdir -p $(RELEASE_4_0_DIR)/build
+
+release-4.0: release-4.0-tree
+	$(RELEASE_4_0_MAKE) gds
+	echo "$(RELEASE_4_0_DEF)  $(RELEASE_4_0_DIR)/build/pnr/final.def" | sha256sum --check
+
+release-4.0-signoff: release-4.0
+	$(RELEASE_4_0_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+
+# =============================================================================
 # RELEASES 3.0 TO 3.2
 # =============================================================================
 # All three are rebuilt from the whole tree of the last commit before the mainline took release
@@ -633,22 +663,20 @@ release-2.0: release-2.0-tree
 release-2.0-signoff: release-2.0 release-1.0 release-1.1
 	$(RELEASE_2_0_MAKE) signoff-layout SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
-# The views against release 3.2's, on a new outline: the same ports, every 3.2 arc, added arcs on
-# scan_en alone and port timing within budget
-REFERENCE_HANDOFF := $(RELEASE_3_DIR)/build/level/pnr/handoff
-REFERENCE_VIEWS = $(MAKE) release-3.2 && $(RELEASE_3_MAKE) LEVEL=1 handoff
-COMPARE_BUDGETS := --limits signoff/$(TOP)_4_0.limits.toml --limits signoff/$(TOP)_4_0.toml
+# The views against release 4.0's: the same pins, every 4.0 arc and port timing within budget
+REFERENCE_HANDOFF := $(RELEASE_4_0_DIR)/build/pnr/handoff
+REFERENCE_VIEWS = $(MAKE) release-4.0 && $(RELEASE_4_0_MAKE) handoff
+COMPARE_BUDGETS := --limits signoff/$(TOP)_4_1.limits.toml --limits signoff/$(TOP)_4_1.toml
 
 .PHONY: compare-views
 compare-views: handoff
 	$(REFERENCE_VIEWS)
 	status=0; \
-	$(PYTHON) scripts/compare_views.py lef --new-outline $(REFERENCE_HANDOFF)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/compare_views.py lef $(REFERENCE_HANDOFF)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef || status=1; \
 	for view in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))); do \
 	  echo "$$view:"; \
-	  mode=$${view%_*}; added=; \
-	  if [ $$mode = shift ]; then added="--added-pin scan_en"; fi; \
-	  $(PYTHON) scripts/compare_views.py lib $$added $(COMPARE_BUDGETS) --mode $$mode \
+	  mode=$${view%_*}; \
+	  $(PYTHON) scripts/compare_views.py lib $(COMPARE_BUDGETS) --mode $$mode \
 	    $(REFERENCE_HANDOFF)/$(TOP)_$$view.lib $(HANDOFF_DIR)/$(TOP)_$$view.lib || status=1; \
 	done; \
 	exit $$status

@@ -5,6 +5,7 @@
     "rtl/fp32_recip.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",

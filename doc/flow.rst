@@ -37,7 +37,7 @@ File                               Contents
                                    module's cells and the rule that puts a module on
                                    ``fabric_clk``.
 ``BLOCK_DIR/pdn.tcl``              The power grids and their strap widths and pitches.
-``signoff/TOP_4_0.toml``           The release's sign-off configuration, which includes its
+``signoff/TOP_4_1.toml``           The release's sign-off configuration, which includes its
                                    locked limits.
 =================================  ==============================================================
 

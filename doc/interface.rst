@@ -93,7 +93,7 @@ Clocks
 The two clocks have no frequency or phase relation. The figures in cycles given below
 (reset timing and step_cycles) hold at the maximum frequencies of the port table.
 ``fabric_clk`` may stop at any time outside a fabric reset, and ``core_clk`` while
-``status_busy`` is 0. ``core_clk`` must run during a fabric reset.
+``status_busy`` is 0. ``core_clk`` must run during a fabric reset and during a core reset.
 
 Release 3.0 is the 140 MHz speed grade of the block. Releases 2.0 and earlier run
 ``core_clk`` at 127.5 MHz (7.84 ns) at most, with the same ports, function and cycle counts.
@@ -430,9 +430,10 @@ and its ERROR reply follows.
 ``m_axis_tvalid`` stays 1 with ``m_axis_tdata`` and ``m_axis_tlast`` stable until the beat is
 taken. Only ``fabric_rst_n`` withdraws it. Replies may follow each other without a gap.
 
-A RESULT is ceil(n/2) + 3 beats long, more than the 16 beats of the output FIFO for all but
-small n. Such a RESULT is complete in the output FIFO only once the host has read its first
-beats, so the host must read ``m_axis`` before it can send its next packet.
+The output FIFO holds 16 beats and the output register one more. With the host reading nothing,
+a RESULT of up to 17 beats (n up to 28) is written whole and 17 one-beat replies queue. A longer
+RESULT is complete in the output FIFO only once the host has read its first beats, so the host
+must read ``m_axis`` before it can send its next packet.
 
 Step latency
 ~~~~~~~~~~~~
@@ -652,7 +653,12 @@ Resets
 The block has two reset domains. The link domain contains the stream registers on the fabric
 side and both asynchronous FIFOs, with their pointers on both sides and their packet framing.
 Only ``fabric_rst_n`` resets it. Everything else is the core domain, which ``core_rst_n``
-resets. Each reset asserts asynchronously in its own domain and is released there through a
+resets. ``fabric_rst_n`` asserts asynchronously in the link domain. ``core_rst_n`` clears the
+status outputs and the core's ready flag at once. The rest of the core domain takes it through a
+two-flop synchronizer on ``core_clk`` and is cleared at the second ``core_clk`` edge after
+``core_rst_n`` falls (the third where the synchronizer's first stage goes metastable), because its
+registers feed registers of the link domain, whose inputs must not change between two edges.
+With both resets low the whole block is cleared at once. Each reset is released through a
 two-flop synchronizer.
 
 +------------------------+----------------------------+--------------------------+--------------+
@@ -664,9 +670,12 @@ two-flop synchronizer.
 | Packet or step in      | Aborted                    | Aborted on ``core_clk``  | Aborted      |
 | progress               |                            | through a synchronizer   |              |
 +------------------------+----------------------------+--------------------------+--------------+
-| ``status_busy``,       | 0 at once                  | 0 once the abort takes   | 0 at once    |
-| ``status_step_done``   |                            | effect (see Fabric reset |              |
-|                        |                            | alone)                   |              |
+| ``status_busy``,       | 0 at once                  | ``status_busy`` 0 from   | 0 at once    |
+| ``status_step_done``   |                            | the fifth ``core_clk``   |              |
+|                        |                            | edge after the fall,     |              |
+|                        |                            | ``status_step_done``     |              |
+|                        |                            | from the third (see      |              |
+|                        |                            | Fabric reset alone)      |              |
 +------------------------+----------------------------+--------------------------+--------------+
 | ``status_error``       | 0 at once                  | Kept                     | 0 at once    |
 +------------------------+----------------------------+--------------------------+--------------+
@@ -696,8 +705,9 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 An input packet that the parser has not started is processed after the reset like any other
-packet (a STEP then gets code 6). If the parser had read part of a packet, the rest of it up
-to its tlast is discarded and the packet gets no reply. A packet that was read completely but
+packet (a STEP then gets code 6). Until the core reset reaches it, the parser goes on taking
+beats. If the parser had read part of a packet, the rest of it up to its tlast is discarded and
+the packet gets no reply. A packet that was read completely but
 whose reply was not yet written gets no reply either. The host must send a new CONFIG after
 a core reset.
 
@@ -706,9 +716,10 @@ are already in the output FIFO are delivered. After the reset the core writes on
 with code 7 (CUT) and tlast, as soon as the output FIFO has room. The host sees a RESULT
 whose tlast comes early, on a beat that reads as an ERROR header with code 7.
 
-The FIFO's write stage belongs to the link domain, so a beat that the formatter has already
-passed to it is written at the next ``core_clk`` edge even when a core reset is asserted before
-that edge. A RESULT whose last beat is in the write stage when the core reset is asserted is
+The formatter goes on offering beats until the core reset reaches it, and the FIFO's write
+stage, which belongs to the link domain, writes the beat it holds at the edge after that. A
+RESULT whose last beat is written into the output FIFO at or before the third ``core_clk`` edge
+after ``core_rst_n`` falls (the fourth where the synchronizer's first stage goes metastable) is
 therefore written whole and counts as already in the output FIFO.
 
 A RESULT whose last beat is already in the output FIFO is delivered whole and gets no CUT
@@ -727,9 +738,12 @@ must be a header.
 
 The abort takes effect at the second ``core_clk`` edge after ``fabric_rst_n`` falls (the third
 where the synchronizer's first stage goes metastable), and lasts until the second ``core_clk``
-edge after the fabric side has left reset. ``status_busy`` falls as the units stop.
-``status_step_done`` is 0 from the edge after the abort takes effect and cannot rise while the
-abort lasts, since the abort wins over a RESULT's rise at the same edge. Counted from the edge W
+edge after the fabric side has left reset. Every unit stops when the abort takes effect,
+whether it runs a STEP or a CONFIG after its tlast, and a CONFIG dropped in this way leaves the
+block unconfigured. ``status_busy`` is 0 from the fifth ``core_clk`` edge after ``fabric_rst_n``
+falls and ``status_step_done`` from the third, each one edge later where the synchronizer's first
+stage goes metastable. ``status_step_done`` cannot rise while the abort lasts, since the abort
+wins over a RESULT's rise at the same edge. Counted from the edge W
 that writes the last beat of a RESULT:
 
 +---------------------------------------+-----------------------------------------------------+
@@ -762,8 +776,7 @@ must run during a fabric reset.
 After the later of the two releases, ``s_axis_tready`` rises no earlier than 4 and no later
 than 16 ``fabric_clk`` cycles later, unless a packet whose tlast was taken before a core reset
 is still to be answered, in which case it rises once that packet's reply is written. The host
-may transfer in the first cycle in which
-``s_axis_tready`` is 1. A CUT beat completes the reply of the cut packet, so when it finds the
+may transfer in the first cycle in which ``s_axis_tready`` is 1. A CUT beat completes the reply of the cut packet, so when it finds the
 output FIFO full, ``s_axis_tready`` rises only after the host has read enough for the CUT beat
 to be written.
 

@@ -266,9 +266,15 @@ No clock gate covers a synchronizer, and the status registers are never gated.
 The link domain holds the fabric-side stream registers and both FIFOs, with their storage,
 their pointers on both sides and their packet framing. ``fabric_rst_n`` resets its fabric side
 through a ``reset_sync`` on ``fabric_clk``. The core side of each FIFO is reset synchronously on
-``core_clk`` once the fabric reset has crossed. ``core_rst_n`` resets the core domain through
-a ``reset_sync`` on ``core_clk`` and leaves the link alone. The core reset state crosses to the
-fabric side, where it lowers ``s_axis_tready`` within 3 cycles. A core reset therefore never
+``core_clk`` once the fabric reset has crossed. ``core_rst_n`` resets the core domain and
+leaves the link alone. It clears the status registers and the core-ready flag at once, through a
+``reset_sync`` on ``core_clk``. Every other core register takes it through
+``reset_sync_clocked``, two flops on ``core_clk`` that assert as well as release on an edge,
+because those registers feed registers of the link domain on the same clock, which a core reset
+does not clear. Cleared between two edges, they would change the inputs of those registers
+inside the setup window (release 4.1). With both resets low, ``reset_sync_clocked`` is cleared
+at once as well. The core reset state crosses to the fabric side, where it lowers
+``s_axis_tready`` within 3 cycles. A core reset therefore never
 touches a signal that the host samples, except through fabric-clocked registers.
 
 There are two modes:

@@ -3,6 +3,7 @@ module assembly (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        abort,
   input  logic        flush,
   input  logic [8:0]  cfg_n,
   input  logic [31:0] cfg_reg_p,
@@ -132,7 +133,6 @@ module assembly (
         t_pipe_half[p] <= 1'b0;
       end
     end else begin
-      // A build always completes, because an abort only drops the step.
       build_done <= 1'b0;
       t_pipe_valid <= {t_pipe_valid[1:0], t_issue};
       t_pipe_byte[0] <= t_next[2:0];
@@ -193,6 +193,11 @@ module assembly (
         default: begin
         end
       endcase
+      // An abort drops the build with its CONFIG
+      if (abort) begin
+        tstate <= T_IDLE;
+        build_done <= 1'b0;
+      end
     end
   end
 

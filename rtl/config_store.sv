@@ -91,7 +91,7 @@ module config_store #(
   logic [15:0] const_count;
   logic [15:0] index_count;
   logic [15:0] factor_count;
-  logic [12:0] index_beats;
+  logic [13:0] index_beats;
   logic [15:0] const_beats;
   logic [16:0] schedule_beats_plus;   // S + 1 header beat + 2 regularization beats
   logic [9:0]  word_count;
@@ -119,7 +119,7 @@ module config_store #(
   always_comb begin
     case (section)
       SECTION_SCHEDULE: section_end = word_count == 10'(schedule_count - 16'd1);
-      SECTION_INDEX:    section_end = word_count == 10'(index_beats - 13'd1);
+      SECTION_INDEX:    section_end = word_count == 10'(index_beats - 14'd1);
       SECTION_CONST:    section_end = word_count == 10'(const_beats - 16'd1);
       default:          section_end = 1'b1;
     endcase
@@ -198,7 +198,7 @@ module config_store #(
       const_count         <= 16'd0;
       index_count         <= 16'd0;
       factor_count        <= 16'd0;
-      index_beats         <= 13'd0;
+      index_beats         <= 14'd0;
       const_beats         <= 16'd0;
       schedule_beats_plus <= 17'd0;
       word_count          <= 10'd0;
@@ -269,14 +269,14 @@ module config_store #(
           end
 
           CHECK_SIZES: begin
-            index_beats         <= 13'((index_count + 16'd7) >> 3);
+            index_beats         <= 14'(({1'b0, index_count} + 17'd7) >> 3);
             const_beats         <= 16'(({1'b0, const_count} + 17'd1) >> 1);
             schedule_beats_plus <= {1'b0, schedule_count} + 17'd3;
             phase               <= CHECK_LENGTH;
           end
 
           CHECK_LENGTH: begin
-            expected_length <= schedule_beats_plus + {4'd0, index_beats} + {1'b0, const_beats};
+            expected_length <= schedule_beats_plus + {3'd0, index_beats} + {1'b0, const_beats};
             header_code     <= error_code;
             header_ready    <= 1'b1;
             section         <= SECTION_SCHEDULE;
@@ -295,7 +295,7 @@ module config_store #(
                   cfg_wr_mem      <= MEM_SCHEDULE;
                   cfg_wr_addr     <= word_count;
                   if (section_end) begin
-                    section <= (index_beats != 13'd0) ? SECTION_INDEX : SECTION_REG0;
+                    section <= (index_beats != 14'd0) ? SECTION_INDEX : SECTION_REG0;
                   end
                 end
                 SECTION_INDEX: begin

@@ -297,6 +297,7 @@ module solver_core #(
     .clk         (assembly_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .abort       (abort),
     .flush       (flush),
     .cfg_n       (cfg_n),
     .cfg_reg_p   (cfg_reg_p),

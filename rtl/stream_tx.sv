@@ -57,8 +57,7 @@ module stream_tx (
 
   localparam logic [3:0] CODE_CUT = 4'd7;
 
-  // Room for the beats that can be under way when the FIFO fill is sampled
-  localparam logic [4:0] FILL_LIMIT = 5'd11;
+  localparam logic [4:0] FIFO_WORDS = 5'd16;
 
   localparam int ENTRY_BITS = 65;             // data, last
 
@@ -105,6 +104,8 @@ module stream_tx (
   logic [3:0]    current_code;
   logic          current_is_result;
   logic          room;
+  logic          commit;             // a beat taken on for the FIFO this cycle
+  logic [4:0]    queued;             // beats in the FIFO or on their way to it
   logic [4:0]    wr_gray;
   logic [3:0]    wr_address;
   logic [4:0]    rd_gray;
@@ -141,6 +142,8 @@ module stream_tx (
   logic          x_issue_high;
   logic          x_issue_complete;
   logic          x_busy;
+  logic          x_emit;
+  logic [1:0]    x_under_way;        // x beats started and not yet offered
 
   logic [63:0]   result_header;
   logic [63:0]   report_a;
@@ -159,6 +162,7 @@ module stream_tx (
   assign x_issue_high     = x_pair_open;
   assign x_issue_complete = x_pair_open | (x_next + 9'd1 == order);
   assign x_busy           = x_pair_open | (x_tag_valid != 2'd0) | x_rd_en | x_beat_valid;
+  assign x_emit           = (state == RESULT_X) & x_beat_valid;
 
   always_comb begin
     emit_valid = 1'b0;
@@ -200,6 +204,11 @@ module stream_tx (
 
   assign last_written = stage_valid & stage_last;
 
+  // Room counts every beat that is under way, so all words of the FIFO can fill. An x beat is
+  // counted from the start of its pair, because once started it is offered without a room check.
+  assign queued = fill + {4'd0, stage_valid} + {3'd0, x_under_way};
+  assign commit = (emit_valid & (state != RESULT_X)) | x_pair_start;
+
   // The formatter runs on a gate of its own, above its word gates. The FIFO write side stays on
   // the free clock, because it is link state.
   logic format_clk;
@@ -217,6 +226,7 @@ module stream_tx (
       current_code      <= 4'd0;
       current_is_result <= 1'b0;
       room              <= 1'b0;
+      x_under_way       <= 2'd0;
       reply_done        <= 1'b0;
       reply_done_code   <= 4'd0;
       result_done       <= 1'b0;
@@ -232,7 +242,7 @@ module stream_tx (
       x_tag_complete    <= 2'd0;
       x_beat_valid      <= 1'b0;
     end else begin
-      room        <= (fill + {4'd0, stage_valid}) <= FILL_LIMIT;
+      room        <= (queued + {4'd0, commit}) < FIFO_WORDS;
       reply_done  <= 1'b0;
       result_done <= 1'b0;
       res_done    <= 1'b0;
@@ -245,6 +255,7 @@ module stream_tx (
       x_tag_valid    <= {x_tag_valid[0], x_rd_en};
       x_tag_high     <= {x_tag_high[0], x_rd_high};
       x_tag_complete <= {x_tag_complete[0], x_rd_complete};
+      x_under_way    <= x_under_way + {1'b0, x_pair_start} - {1'b0, x_emit};
       if (x_issue) begin
         x_next      <= x_next + 9'd1;
         x_pair_open <= x_pair_start & (x_next + 9'd1 != order);
@@ -265,6 +276,7 @@ module stream_tx (
         state        <= IDLE;
         x_pair_open  <= 1'b0;
         x_beat_valid <= 1'b0;
+        x_under_way  <= 2'd0;
       end else begin
         case (state)
           // A reply cut by a core reset is closed with one CUT beat
@@ -503,6 +515,8 @@ module stream_tx (
   // ASSERTIONS
   tx_no_overflow: assert property (@(posedge core_clk) disable iff (!link_rst_n)
     stage_valid |-> (fill != 5'd16));
+  tx_under_way_bound: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    x_pair_start && !x_emit |-> x_under_way != 2'd3);
   tx_stable_hold: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
     (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast)));
 

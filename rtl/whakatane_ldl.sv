@@ -41,7 +41,8 @@ module whakatane_ldl #(
   // RESETS
   // ===========================================================================
 
-  logic core_rst_sync_n;
+  logic core_rst_sync_n;              // status and core-ready flag
+  logic core_unit_rst_n;              // every other core register
   logic fabric_rst_sync_n;
   logic link_por_n;
   logic link_up;
@@ -77,6 +78,18 @@ module whakatane_ldl #(
 
   assign link_rst_n = scan_mode ? fabric_rst_n : link_up;
   assign abort      = ~link_up;
+
+  // The core units feed registers of the link domain, which a core reset alone does not clear, so
+  // their reset asserts on a core_clk edge. Only the status outputs and the core-ready flag, which
+  // must read 0 at once, are cleared asynchronously. With both resets low every domain is cleared
+  // at once, the units as well.
+  reset_sync_clocked u_core_unit_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .clear_n   (link_por_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_unit_rst_n)
+  );
 
   // Core ready for input, seen by the fabric side within three fabric_clk edges of a core reset
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -173,7 +186,7 @@ module whakatane_ldl #(
     .s_axis_tready       (s_axis_tready),
     .core_ready_fabric   (core_ready_fabric),
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_sync_n),
+    .core_rst_n          (core_unit_rst_n),
     .link_rst_n          (link_rst_n),
     .abort               (abort),
     .cfg_head0_valid     (cfg_head0_valid),
@@ -214,7 +227,7 @@ module whakatane_ldl #(
 
   config_store #(.LANES(LANES_CHECKED)) u_config_store (
     .clk             (config_store_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_unit_rst_n),
     .abort           (abort),
     .head0_valid     (cfg_head0_valid),
     .head1_valid     (cfg_head1_valid),
@@ -245,7 +258,7 @@ module whakatane_ldl #(
 
   stream_tx u_stream_tx (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_sync_n),
+    .core_rst_n          (core_unit_rst_n),
     .link_rst_n          (link_rst_n),
     .abort               (abort),
     .format_enable       (unit_enable),
@@ -300,8 +313,8 @@ module whakatane_ldl #(
   assign core_wake = rx_wake | tx_busy | ~config_store_idle | ~solver_idle | abort;
 
   // Open from reset, so every unit sees the cycles after it
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  always_ff @(posedge core_clk or negedge core_unit_rst_n) begin
+    if (!core_unit_rst_n) begin
       drain_count <= 4'(DRAIN_CYCLES);
       core_active <= 1'b1;
     end else begin
@@ -317,7 +330,7 @@ module whakatane_ldl #(
   // An abort reaches the units in its first cycle
   assign unit_enable = core_active | abort;
 
-  config_store_closed: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  config_store_closed: assert property (@(posedge core_clk) disable iff (!core_unit_rst_n)
     !unit_enable |-> config_store_idle && !cfg_head0_valid && !cfg_head1_valid && !cfg_payload_valid
                      && !cfg_close && !build_done);
 
@@ -358,7 +371,7 @@ module whakatane_ldl #(
 
   solver_core #(.LANES(LANES_CHECKED)) u_solver_core (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_unit_rst_n),
     .abort               (abort),
     .scan_en             (scan_en),
     .unit_enable         (unit_enable),

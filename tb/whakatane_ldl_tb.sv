@@ -377,6 +377,116 @@ module whakatane_ldl_tb;
     return found;
   endfunction
 
+  // PACKETS BUILT BY THE BENCH
+  // A built packet and its reply are appended to the loaded case, so they are queued and checked like
+  // any packet of it.
+  function automatic int add_packet(logic [67:0] beats [$], logic [67:0] reply [$]);
+    if (input_beats + beats.size() >= MAX_BEATS || expect_beats + reply.size() >= MAX_BEATS)
+      finish_bench("case memory full");
+    input_packet_start.push_back(input_beats + 1);
+    input_packet_length.push_back(beats.size());
+    foreach (beats[i])
+      input_mem[input_beats + 1 + i] = beats[i];
+    input_beats += beats.size();
+    expect_packet_start.push_back(expect_beats + 1);
+    expect_packet_length.push_back(reply.size());
+    foreach (reply[i])
+      expect_mem[expect_beats + 1 + i] = reply[i];
+    expect_beats += reply.size();
+    return input_packet_start.size() - 1;
+  endfunction
+
+  // Lanes field of the case's first accepted CONFIG, so built packets follow the cases' build
+  function automatic logic [7:0] case_lanes();
+    int config_packet;
+    config_packet = first_config_packet();
+    if (config_packet < 0)
+      finish_bench($sformatf("case %s has no accepted CONFIG", case_name));
+    return input_mem[input_packet_start[config_packet]][15:8];
+  endfunction
+
+  // FP32 of a small positive integer, divided by 2 when halved is set
+  function automatic logic [31:0] fp32_of(int value, bit halved);
+    int exponent;
+    exponent = 0;
+    while ((value >> (exponent + 1)) != 0)
+      exponent++;
+    return {1'b0, 8'(127 + exponent - int'(halved)), 23'((value << (23 - exponent)) & 32'h007F_FFFF)};
+  endfunction
+
+  // Diagonal problem of order n: every column primal with constant 2.0 on its diagonal and no other entry,
+  // reg_p = reg_d = 0, tau = 1e-6, delta = 1. Its STEP has w = 0 and b(m) = m + 1, so d' = 2, r = 0.5 and
+  // x(m) = (m + 1) / 2, all exact. Returns the CONFIG, whose STEP is the next packet.
+  function automatic int add_diagonal_problem(int n);
+    logic [67:0] beats [$];
+    logic [67:0] reply [$];
+    logic [31:0] values [$];
+    logic [63:0] word;
+    int config_packet;
+
+    beats.push_back({4'b0, 16'(n), 16'(n), 16'(1 + n + (n + 7) / 8 + (n + 1) / 2 + 2), case_lanes(), TYPE_CONFIG});
+    beats.push_back({4'b0, 16'd0, 16'(2 * n), 16'(n), 16'(n)});
+    for (int m = 0; m < n; m++)
+      beats.push_back({4'b0, 27'd0, 5'd1, 5'd0, 11'(m), 16'd0});
+    for (int i = 0; i < n; i += 8) begin
+      word = '0;
+      for (int j = i; j < n && j < i + 8; j++)
+        word[8 * (j - i) +: 8] = 8'(j);
+      beats.push_back({4'b0, word});
+    end
+    for (int i = 0; i < n; i += 2)
+      beats.push_back({4'b0, i + 1 < n ? 32'h4000_0000 : 32'h0, 32'h4000_0000});
+    beats.push_back(68'd0);
+    beats.push_back({4'b0001, 32'h3F80_0000, 32'h3586_37BD});
+    reply.push_back({4'b0001, 16'd0, 16'(n), 16'd0, 8'd0, TYPE_CONFIG_OK});
+    config_packet = add_packet(beats, reply);
+
+    beats.delete();
+    reply.delete();
+    for (int m = 0; m < n; m++)
+      values.push_back(32'h0);
+    for (int m = 0; m < n; m++)
+      values.push_back(fp32_of(m + 1, 0));
+    beats.push_back({4'b0, 32'd0, 16'(n), 8'd0, TYPE_STEP});
+    for (int i = 0; i < 2 * n; i += 2)
+      beats.push_back({3'b0, i + 2 >= 2 * n, values[i + 1], values[i]});
+    reply.push_back({4'b0, 16'd0, 16'(n), 16'((n + 1) / 2 + 2), 8'd0, TYPE_RESULT});
+    for (int m = 0; m < n; m += 2)
+      reply.push_back({4'b0, m + 1 < n ? fp32_of(m + 2, 1) : 32'h0, fp32_of(m + 1, 1)});
+    reply.push_back({4'b0, 7'd0, 9'd0, 7'd0, 9'(n), 7'd0, 9'd0, 7'd0, 9'd0});
+    reply.push_back({4'b0001, 12'd0, 4'd0, 8'd0, 8'd0, 32'h4000_0000});
+    void'(add_packet(beats, reply));
+    return config_packet;
+  endfunction
+
+  // Header beat of an unknown type with length 0, answered by ERROR code 1
+  function automatic int add_unknown_type_packet();
+    logic [67:0] beats [$];
+    logic [67:0] reply [$];
+    beats.push_back({4'b0001, 32'd0, 16'd0, 8'd0, 8'h33});
+    reply.push_back({4'b0001, 28'd0, 4'd1, 16'd0, 8'd0, TYPE_ERROR});
+    return add_packet(beats, reply);
+  endfunction
+
+  // CONFIG with n = 0, S = 0, C = 0, I = 65,535 and F = 0, whose length field is given, followed by the
+  // payload beats that the length counts (all 0) and the case CONFIG's two regularization beats.
+  function automatic int add_wide_index_config(int length, logic [3:0] code);
+    logic [67:0] beats [$];
+    logic [67:0] reply [$];
+    int config_packet;
+    int last;
+    config_packet = first_config_packet();
+    last = input_packet_start[config_packet] + input_packet_length[config_packet] - 1;
+    beats.push_back({4'b0, 16'd0, 16'd0, 16'(length), case_lanes(), TYPE_CONFIG});
+    beats.push_back({4'b0, 16'd0, 16'd0, 16'hFFFF, 16'd0});
+    for (int i = 0; i < length - 3; i++)
+      beats.push_back(68'd0);
+    beats.push_back(input_mem[last - 1]);
+    beats.push_back(input_mem[last]);
+    reply.push_back({4'b0001, 28'd0, code, 16'd0, 8'd0, TYPE_ERROR});
+    return add_packet(beats, reply);
+  endfunction
+
   // HOST SIDE
   // A packet is queued together with the reply it must produce, either a reply of the case file or one
   // synthetic ERROR beat.
@@ -1328,13 +1438,15 @@ module whakatane_ldl_tb;
     sweep_phase_window = best / 4.0;
   endfunction
 
-  // One m_axis beat. A locked read waits for a handshake edge at the target phase after a core edge, so the
-  // core edges from the read to the last RESULT write repeat from one read to the next.
-  task automatic read_one_beat(bit locked);
-    int reads_before;
+  // One m_axis beat. The handshake comes two fabric edges after the grant, so the grant already gives its
+  // core edge. A locked read waits for a handshake edge at the target phase after a core edge, so the core
+  // edges from the read to the last RESULT write repeat from one read to the next.
+  task automatic grant_one_beat(bit locked, output longint handshake_edge, output realtime handshake_edge_time);
     int tries;
     real phase;
-    reads_before = read_count;
+    real period;
+    realtime handshake;
+    longint edges_before;
     tries = 0;
     forever begin
       @(posedge fabric_clk);
@@ -1350,12 +1462,32 @@ module whakatane_ldl_tb;
         finish_bench("level sweep");
       end
     end
+    period = core_period_seen();
+    handshake = last_fabric_edge_time + 2.0 * fabric_period;
+    edges_before = longint'($floor((handshake - last_core_edge_time) / period));
+    handshake_edge = core_edges + edges_before;
+    handshake_edge_time = last_core_edge_time + real'(edges_before) * period;
     sink_grant = 1;
+  endtask
+
+  task automatic check_read(int reads_before, bit locked, longint handshake_edge);
+    real phase;
     while (read_count == reads_before && !finished)
       @(posedge fabric_clk);
     phase = read_time - read_core_edge_time;
     if (locked && (phase <= sweep_phase_target - sweep_phase_window || phase >= sweep_phase_target + sweep_phase_window))
       fail($sformatf("bench fault: locked read %0.3f ns after a core edge, target %0.3f ns", phase, sweep_phase_target));
+    if (read_core_edge != handshake_edge)
+      fail($sformatf("bench fault: read after core edge %0d, its grant gave %0d", read_core_edge, handshake_edge));
+  endtask
+
+  task automatic read_one_beat(bit locked);
+    int reads_before;
+    longint handshake_edge;
+    realtime handshake_edge_time;
+    reads_before = read_count;
+    grant_one_beat(locked, handshake_edge, handshake_edge_time);
+    check_read(reads_before, locked, handshake_edge);
   endtask
 
   // STEP whose RESULT is held at m_axis until its writer has stopped for room.
@@ -1420,8 +1552,9 @@ module whakatane_ldl_tb;
   endfunction
 
   // One reset at a given time from the core edge that writes the last RESULT beat. Fabric reset classes:
-  // abort at or before that edge, one edge after it, or later. Core reset classes: before the write (CUT),
-  // between the write and the rise (whole, no rise), after the rise (whole, level cleared at once).
+  // abort at or before that edge, one edge after it, or later. Core reset classes: before the third core edge
+  // ahead of the write (CUT), from there to the rise (whole, no rise), after the rise (whole, level cleared
+  // at once).
   task automatic level_sweep_point(int kind, real offset, int number);
     int config_packet;
     int steps;
@@ -1431,6 +1564,10 @@ module whakatane_ldl_tb;
     int expected;
     int observed;
     longint rises;
+    int reads_before;
+    longint read_edge;
+    realtime read_edge_time;
+    realtime read_due;
     longint write_edge;
     longint assert_edge;
     realtime write_time;
@@ -1465,18 +1602,26 @@ module whakatane_ldl_tb;
     end
     if (step_done_count != rises)
       fail($sformatf("%s: status_step_done rose before the read that lets the last beat in", label));
-    read_one_beat(1);
+    reads_before = read_count;
+    grant_one_beat(1, read_edge, read_edge_time);
+    read_due = last_fabric_edge_time + 2.0 * fabric_period;
 
-    // Assertion on an even picosecond, away from both clocks
+    // Assertion on an even picosecond, away from both clocks. It is timed from the granted read, so it does
+    // not wait until the bench has seen the handshake.
     period = core_period_seen();
-    write_edge = read_core_edge + sweep_rise_offset - 1;
-    write_time = read_core_edge_time + real'(sweep_rise_offset - 1) * period;
+    write_edge = read_edge + sweep_rise_offset - 1;
+    write_time = read_edge_time + real'(sweep_rise_offset - 1) * period;
     asserted = real'(2 * longint'((write_time + offset) * 500.0)) / 1000.0;
-    if (asserted <= $realtime) begin
-      fail($sformatf("%s: assertion time %0.3f ns already past", label, asserted));
+    if (asserted <= read_due) begin
+      fail($sformatf("%s: assertion time %0.3f ns not after the read at %0.3f ns", label, asserted, read_due));
       finish_bench("level sweep");
     end
     #(asserted - $realtime);
+    if (read_count == reads_before) begin
+      fail($sformatf("bench fault: %s: read granted for %0.3f ns not seen", label, read_due));
+      finish_bench("level sweep");
+    end
+    check_read(reads_before, 1, read_edge);
     assert_edge = core_edges;
     if (kind != RESET_FABRIC) begin
       core_rst_n = 1'b0;
@@ -1569,18 +1714,18 @@ module whakatane_ldl_tb;
           fail($sformatf("%s: RESULT of %s neither delivered whole nor cut", label, packet_name(p)));
         if (rose && reply_state[p] != REPLY_DONE)
           fail($sformatf("%s: status_step_done rose but the RESULT of %s was not delivered whole", label, packet_name(p)));
-        // A reset in the cycle before the write may let the last beat land, and the specification does not
-        // say whether that RESULT counts as partly written, so either outcome without a rise passes there.
-        if (asserted < write_time - period)
+        // The reset reaches the formatter at the second core edge after the assertion, so a last beat written
+        // at the third is still whole. The assertion lies away from every core edge, so the synchronizer
+        // samples it cleanly and the fourth edge, allowed where it goes metastable, never applies here.
+        if (asserted < write_time - 3.0 * period)
           expected = SWEEP_NO_RISE;
-        else if (asserted < write_time)
-          expected = rose ? SWEEP_ONE_CYCLE : observed;
         else if (asserted < write_time + period)
           expected = SWEEP_ONE_CYCLE;
         else
           expected = SWEEP_RISE_FALL;
-        if (asserted > write_time - period && asserted < write_time)
-          note($sformatf("%s: reset in the cycle before the write, %s", label, sweep_outcome(kind, observed)));
+        if (asserted > write_time - 4.0 * period && asserted < write_time - 2.0 * period)
+          note($sformatf("%s: reset %0.3f ns after core edge W - 4, %s", label,
+                         asserted - (write_time - 4.0 * period), sweep_outcome(kind, observed)));
       end
       default: begin
         expected = asserted < write_time + period ? SWEEP_NO_RISE : SWEEP_RISE_FALL;
@@ -1746,6 +1891,192 @@ module whakatane_ldl_tb;
     end_checks();
   endtask
 
+  // FABRIC RESET DURING A CONFIG'S BUILD
+  // The reference CONFIG is dropped 300 core cycles after its tlast, while its templates are built. Its
+  // reply is one synthetic beat, since the fabric reset flushes it anyway.
+  // The fall lies mid-cycle, so the edges are counted here from it.
+  task automatic watch_busy_after_abort(int new_config);
+    bit reported;
+    int edges;
+    int fell;
+    repeat (5) @(posedge core_clk);
+    #0.1;
+    if (status_busy !== 1'b0)
+      fail($sformatf("status_busy %b at the fifth core edge after fabric_rst_n fell, the abort must have stopped every unit",
+                     status_busy));
+    else
+      note("status_busy 0 at the fifth core edge after fabric_rst_n fell");
+    reported = 0;
+    edges = 5;
+    fell = status_busy === 1'b0 ? 5 : -1;
+    while (host_beats_accepted[new_config] == 0 && !finished) begin
+      @(posedge core_clk);
+      #0.1;
+      edges++;
+      if (status_busy === 1'b0 && fell < 0)
+        fell = edges;
+      if (status_busy !== 1'b0 && !reported) begin
+        fail($sformatf("status_busy %b at core edge %0d after fabric_rst_n fell, before the next CONFIG was taken",
+                       status_busy, edges));
+        reported = 1;
+      end
+    end
+    if (fell > 5)
+      note($sformatf("status_busy fell only at core edge %0d after fabric_rst_n fell", fell));
+  endtask
+
+  task automatic test_fabric_reset_config();
+    int big_config;
+    int small_config;
+    int small_step;
+    int dropped;
+    int new_config;
+    int new_step;
+
+    load_case("reference");
+    big_config = first_config_packet();
+    if (big_config < 0)
+      finish_bench("reference case has no CONFIG");
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    power_on_reset();
+    dropped = queue_packet(big_config, 1, expect_mem[expect_packet_start[big_config]][63:0]);
+    while (host_beats_accepted[dropped] < host_beats_total[dropped] && !finished)
+      @(posedge fabric_clk);
+    repeat (300) @(posedge core_clk);
+    if (reply_state[dropped] != REPLY_PENDING || status_busy !== 1'b1)
+      fail($sformatf("CONFIG of n = %0d answered or status_busy %b 300 core cycles after its tlast, the run needs its build under way",
+                     input_mem[input_packet_start[big_config]][47:32], status_busy));
+
+    // The small problem's packets replace the reference case, whose CONFIG has been sent
+    load_case("pivots");
+    small_config = first_config_packet();
+    small_step = step_packet_number(0);
+    if (small_config < 0 || small_step < 0)
+      finish_bench("pivots case has no CONFIG or no STEP");
+
+    // Mid-cycle, so the synchronizer samples the fall cleanly and the abort is due at the second edge
+    #(core_period / 2.0);
+    fabric_rst_n = 1'b0;
+    note_fabric_reset_assert();
+    note($sformatf("fabric_rst_n asserted for 40 ns, half a core cycle after the 300th core edge that followed the tlast of %s",
+                   packet_name(dropped)));
+    new_config = host_count;
+    fork
+      watch_busy_after_abort(new_config);
+    join_none
+    check_fabric_reset_outputs("fabric reset during a CONFIG's build");
+    #(40.0 - 0.1);
+    fabric_rst_n = 1'b1;
+    start_release_check("fabric reset during a CONFIG's build", 1);
+
+    // The host offers the new CONFIG and its STEP from the first ready cycle
+    @(posedge fabric_clk);
+    new_config = queue_packet(small_config, 0, '0);
+    new_step = queue_packet(small_step, 0, '0);
+    wait_reply(new_config);
+    if (reply_state[new_config] == REPLY_DONE)
+      model_configured = 1;
+    wait_reply(new_step);
+    check_status_after(new_step);
+    note($sformatf("%s gave CONFIG_OK and %s its RESULT after the dropped CONFIG", packet_name(new_config),
+                   packet_name(new_step)));
+    end_checks();
+  endtask
+
+  // OUTPUT FIFO DEPTH
+  // With m_axis_tready held at 0 a STEP's RESULT must be written whole when it fits the 16 words of the
+  // output FIFO and the output register, so the level rises and the next header is taken.
+  task automatic result_written_unread(int step_packet, int next_packet, string label);
+    int s;
+    int q;
+    int waited;
+    sink_mode = SINK_HOLD;
+    s = queue_packet(step_packet, 0, '0);
+    q = queue_packet(next_packet, 0, '0);
+    waited = 0;
+    while ((!reply_rise_seen[s] || host_beats_accepted[q] == 0) && waited < 20000 && !finished) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (reply_seen[s] != 0)
+      fail($sformatf("%s: %0d beats read while m_axis_tready was held at 0", label, reply_seen[s]));
+    if (!reply_rise_seen[s] || host_beats_accepted[q] == 0)
+      fail($sformatf("%s: RESULT of %0d beats not written whole with nothing read after %0d core cycles (status_step_done %b, status_busy %b, s_axis_tready %b, next header %s)",
+                     label, reply_length[s], waited, reply_rise_seen[s], status_busy, s_axis_tready,
+                     host_beats_accepted[q] > 0 ? "taken" : "not taken"));
+    else
+      note($sformatf("%s: RESULT of %0d beats written whole with nothing read, status_step_done rose and the next header was taken",
+                     label, reply_length[s]));
+    repeat (100) @(posedge fabric_clk);
+    sink_mode = SINK_READY;
+    wait_all_replies();
+    check_status_after(q);
+  endtask
+
+  // One-beat replies fill the 16 words and the output register, so the 18th packet is taken and its reply
+  // waits, and the 19th is not taken.
+  task automatic single_replies_unread(int packet);
+    int sent [$];
+    int taken;
+    sink_mode = SINK_HOLD;
+    for (int i = 0; i < 19; i++)
+      sent.push_back(queue_packet(packet, 0, '0));
+    repeat (1000) @(posedge fabric_clk);
+    taken = 0;
+    foreach (sent[i])
+      if (host_beats_accepted[sent[i]] > 0)
+        taken++;
+    if (taken != 18 || status_busy !== 1'b1 || s_axis_tready !== 1'b0)
+      fail($sformatf("one-beat replies with nothing read: %0d written and the next waiting (%0d packets taken, status_busy %b, s_axis_tready %b), the specification gives 17 written",
+                     taken - 1, taken, status_busy, s_axis_tready));
+    else
+      note("one-beat replies with nothing read: 17 written, the 18th waits and the 19th packet is not taken");
+    sink_mode = SINK_READY;
+    wait_all_replies();
+    check_status_after(sent[18]);
+  endtask
+
+  task automatic test_output_fifo();
+    int config_24;
+    int config_28;
+    int unknown;
+
+    load_case("corners");
+    config_24 = add_diagonal_problem(24);
+    config_28 = add_diagonal_problem(28);
+    unknown = add_unknown_type_packet();
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    power_on_reset();
+    send_and_check(config_24);
+    result_written_unread(config_24 + 1, unknown, "n = 24");
+    single_replies_unread(unknown);
+    send_and_check(config_28);
+    result_written_unread(config_28 + 1, unknown, "n = 28");
+    end_checks();
+  endtask
+
+  // CONFIG LENGTH WITHOUT WRAP-AROUND
+  // I = 65,535 needs 8,192 index beats, so length 3 is wrong (code 2) and length 8,195 agrees, leaving the
+  // counts over their limits (code 3). A CONFIG and STEP of the case follow.
+  task automatic test_config_length();
+    int short_config;
+    int long_config;
+
+    load_case("corners");
+    short_config = add_wide_index_config(3, 4'd2);
+    long_config = add_wide_index_config(8195, 4'd3);
+    sink_mode = SINK_READY;
+    gap_percent = 0;
+    power_on_reset();
+    send_and_check(short_config);
+    send_and_check(long_config);
+    send_and_check(first_config_packet());
+    send_and_check(first_config_packet() + 1);
+    end_checks();
+  endtask
+
   // MAIN
   initial begin
     core_clk = 1'b0;
@@ -1883,6 +2214,9 @@ module whakatane_ldl_tb;
       "reset_core": test_resets(RESET_CORE);
       "reset_fabric": test_resets(RESET_FABRIC);
       "reset_both": test_resets(RESET_BOTH);
+      "fabric_reset_config": test_fabric_reset_config();
+      "output_fifo": test_output_fifo();
+      "config_length": test_config_length();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench("");

@@ -210,6 +210,9 @@ module tb_fifo;
   logic [64:0] tx_collected [$];
   bit          tx_hold_pending = 1'b0;
   logic [64:0] tx_hold_beat;
+  bit          tx_undecided = 1'b0;        // first beat of a cut reply may open the next one
+  logic [64:0] tx_pending [$];
+  logic [64:0] tx_inbox [$];
 
   task automatic tx_expect(input int id, input logic [1:0] kind, input logic [3:0] code, input logic [8:0] n);
     logic [15:0] length;
@@ -235,10 +238,84 @@ module tb_fifo;
     tx_order.push_back(id);
   endtask
 
-  task automatic tx_consume(input logic [64:0] beat);
+  // Beats from reply tx_order[index] at beat position on, under the matching rules below, without
+  // taking them. closed tells whether that first reply ended within the beats.
+  function automatic bit tx_fits(int index, int position, logic [64:0] beats [$], output bit closed);
     int id;
+    bit taken;
+    int first;
+    first = index;
+    closed = 1'b0;
+    foreach (beats[k]) begin
+      taken = 1'b0;
+      while (!taken) begin
+        if (index >= tx_order.size()) return 1'b0;
+        id = tx_order[index];
+        if (position < tx_beats[id].size() && beats[k] == tx_beats[id][position]) begin
+          position++;
+          taken = 1'b1;
+        end else if (tx_cuttable[id] && position > 0 && beats[k] == cut_beat()) begin
+          position = tx_beats[id].size();
+          taken = 1'b1;
+        end else if (tx_cuttable[id] && position == 0) begin
+          index++;
+        end else begin
+          return 1'b0;
+        end
+        if (position == tx_beats[id].size()) begin
+          if (index == first) closed = 1'b1;
+          index++;
+          position = 0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A reply cut before its first beat was written gives no beat, and the reply after it may begin
+  // with the same header. Such a beat is held until the beats after it fit only one reading, and
+  // the cut reply keeps it if both still fit when it closes.
+  task automatic tx_decide(input bit forced);
+    bit written_fits;
+    bit dropped_fits;
+    bit written_closed;
+    bit unused;
+    logic [64:0] beats [$];
+    written_fits = tx_fits(0, 0, tx_pending, written_closed);
+    dropped_fits = tx_fits(1, 0, tx_pending, unused);
+    if (written_fits && dropped_fits && !written_closed && !forced) return;
+    beats = tx_pending;
+    tx_pending = {};
+    tx_undecided = 1'b0;
+    if (!written_fits && dropped_fits) begin
+      void'(tx_order.pop_front());
+    end else begin
+      tx_position = 1;
+      tx_delivered++;
+      void'(beats.pop_front());
+      if (tx_position == tx_beats[tx_order[0]].size()) begin
+        void'(tx_order.pop_front());
+        tx_position = 0;
+      end
+    end
+    for (int k = beats.size() - 1; k >= 0; k--) tx_inbox.push_front(beats[k]);
+  endtask
+
+  task automatic tx_consume(input logic [64:0] beat);
     if (tx_collect) begin
       tx_collected.push_back(beat);
+      return;
+    end
+    tx_inbox.push_back(beat);
+    while (tx_inbox.size() > 0) tx_take(tx_inbox.pop_front());
+  endtask
+
+  task automatic tx_take(input logic [64:0] beat);
+    int id;
+    bit unused;
+    if (tx_undecided) begin
+      tx_pending.push_back(beat);
+      tx_decide(1'b0);
       return;
     end
     forever begin
@@ -247,6 +324,12 @@ module tb_fifo;
         return;
       end
       id = tx_order[0];
+      if (tx_cuttable[id] && tx_position == 0 && beat == tx_beats[id][0] && tx_fits(1, 0, {beat}, unused)) begin
+        tx_undecided = 1'b1;
+        tx_pending = {beat};
+        tx_decide(1'b0);
+        return;
+      end
       if (tx_position < tx_beats[id].size() && beat == tx_beats[id][tx_position]) begin
         tx_position++;
         tx_delivered++;
@@ -281,6 +364,8 @@ module tb_fifo;
 
   // A fabric reset empties the output FIFO and loses every reply in it
   task automatic tx_drop_all();
+    if (tx_undecided) tx_decide(1'b1);
+    while (tx_inbox.size() > 0) tx_take(tx_inbox.pop_front());
     tx_replies_lost += tx_order.size();
     tx_order = {};
     tx_position = 0;
@@ -1078,6 +1163,8 @@ module tb_fifo;
     // Drain what is left in the output FIFO
     reader_mode = 2;
     repeat (400) @(negedge fabric_clk);
+    if (tx_undecided) tx_decide(1'b1);
+    while (tx_inbox.size() > 0) tx_take(tx_inbox.pop_front());
     if (tx_order.size() != 0) begin
       fail($sformatf("%0d replies never delivered, next is %0d at beat %0d", tx_order.size(), tx_order[0],
                      tx_position));

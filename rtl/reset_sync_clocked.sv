@@ -1,0 +1,23 @@
+// Reset synchronizer that asserts and releases on a clock edge, with power-on clear and scan bypass.
+module reset_sync_clocked (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic clear_n,              // asynchronous, only with every domain in reset
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], rst_n_in};
+    end
+  end
+
+  // The bypass is the last element, so every flop below it is reset from the port in scan mode
+  assign rst_n_out = scan_mode ? rst_n_in : stages[1];
+
+endmodule
