@@ -201,10 +201,30 @@ set-up           The detailed-route margin is 0.45 ns.             The router's 
                                                                    the 3:2 one).
 ===============  ================================================  ================================================
 
-The view comparison takes release 3.2's views as its reference. It compares the abstract's pin
-names and directions, not their shapes or the die. It wants every arc of release 3.2 in the new
-views, allows as added arcs exactly those of ``scan_en`` in the shift views, and checks the port
-timing against the budgets of the release's sign-off configuration.
+The view comparison of release 4.0 took release 3.2's views as its reference. It compared the
+abstract's pin names and directions, not their shapes or the die, wanted every arc of release
+3.2 in the new views, allowed as added arcs exactly those of ``scan_en`` in the shift views, and
+checked the port timing against the budgets of the release's sign-off configuration.
+
+Changes for release 4.1
+-----------------------
+
+Release 4.1 lays out the repaired RTL with the same stages and block folder, with one change:
+
+===============  ================================================  ================================================
+Stage            Change                                            Reason
+===============  ================================================  ================================================
+place            Global placement, first and timing-driven, sees   The repaired netlist, placed without it, had
+                 a density cap of 30% over the north band, less    parts of two lanes and the write registers of
+                 the read-register strips (``north_band_density``  banks 0 and 1 in the north band: 1,114 nets
+                 in the block's settings, ``north_band_blockage``  crossed the upper factor rows (653 at release
+                 in ``bands.tcl``). The cap is taken off before    4.0) and the router ended with 1,708 violations
+                 legalization, since the spare modules stand       over them. With the cap 486 cross and the route
+                 fixed in the band.                                closes.
+===============  ================================================  ================================================
+
+The view comparison of release 4.1 takes release 4.0's views as its reference, and the outline
+and pins are the same, so it compares the abstract's pins in full and allows no added arc.
 
 Functional ECO
 --------------

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FIRST PLACEMENT
+set north_blockage [north_band_blockage $block $north_band_density]
 global_placement -density $placement_density
 
 # SCAN CHAINS
@@ -33,6 +34,7 @@ report_channel_crossings $block
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $placement_density
+odb::dbBlockage_destroy $north_blockage
 
 # RESET DISTRIBUTION
 # Design repair strings the loads of a reset synchronizer into chains of buffers, forty deep and

@@ -41,6 +41,21 @@ proc report_channel_crossings {block} {
   }
 }
 
+# NORTH BAND
+# The band holds assembly, config_store and the macros' read registers. Lane logic placed there
+# crosses the upper factor rows with every net, so global placement sees a density cap over the
+# band, less the read-register strips. The cap is taken off before legalization, since the spare
+# modules stand fixed inside the band.
+proc north_band_blockage {block density} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set west [expr {[[macro_box $block u_factor_bank_0] xMin] / $dbu - $::macro_halo}]
+  set bottom [expr {[[macro_box $block u_factor_bank_0] yMax] / $dbu + $::read_register_strip}]
+  set top [expr {[[macro_box $block u_const_bank_0] yMin] / $dbu - $::read_register_strip}]
+  set east [expr {[[$block getCoreArea] xMax] / $dbu}]
+  puts [format "NORTH BAND cells held to %d%% from %.1f to %.1f um during global placement" $density $bottom $top]
+  return [create_blockage -region [list $west $bottom $east $top] -max_density $density]
+}
+
 # BAND LOADS
 # Cells against the free rows of the north band, the middle region, the south band and the two
 # parts of the west column beside the macro rows

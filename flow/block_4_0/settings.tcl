@@ -29,6 +29,10 @@ set pin_groups {s_axis_* fabric_* m_axis_* core_* status_* scan_*}
 # Lanes, crossbar, pivot_unit and factor_seq hold about 2.4 mm2 of placed cells, which stays
 # under 70% in a region about 1.4 mm tall across the core
 set middle_height 1400.0
+# Density cap (percent) over the north band during global placement. Without it the placer put
+# parts of two lanes and the write registers of two banks there, and about 1,100 nets crossed the
+# upper factor rows instead of about 650.
+set north_band_density 30
 
 # SRAM READ REGISTERS
 # The read access leaves about 1 ns of the period, so each read register stays this close (um)
