@@ -7,9 +7,10 @@ power plans, and the design's own hazards. Each finding below gives its failing 
 severity, the fix in the design or the reason for none, and the test or run that covers it.
 S1 to S15 are serious and M1 to M14 minor. R1 to R3 are further cases found by reading the
 plan, and T1 is a case found by a test after the RTL freeze. The plans of releases 3.1, 3.2 and
-4.0 were reviewed the same way, and their findings are in tables of their own at the end, with
-IDs of their own. A test=NAME entry is a run of
-the testbench, and every run passes at LANES = 4, 8 and 9. A sign-off entry names the run
+4.0 and the repairs of release 4.1 were reviewed the same way, and their findings are in tables
+of their own at the end, with IDs of their own. A test=NAME entry is a run of the testbench.
+Every run of the bench list passes at LANES = 4, 8 and 9; the three runs of release 4.1's extra
+bench run at LANES = 4 only. A sign-off entry names the run
 record in runs/. A cover entry marked not run has not been run yet. A later change of the
 architecture is checked the same way and added here.
 
@@ -372,4 +373,73 @@ minor. W10 came from the project's idle-power check on the first signed layout.
 |      | and they toggled at idle.            |          | toward the fixed spares (placement     |                              |
 |      |                                      |          | +0.465 ns against +0.869 ns), so it    |                              |
 |      |                                      |          | comes after it.                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+
+Release 4.1 (function repairs)
+------------------------------
+
+Release 4.0's function had four faults, each with a failing case at the ports or, for V2, at the
+link registers (V1, V2, V4 and V5). Their fixes were worked through the same way before the
+layout. V3 and V6 are cases that the new core reset raises, and V7 came from the first layout of
+the repaired RTL.
+
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                   |
++======+======================================+==========+========================================+==============================+
+| V1   | A fabric reset 300 core cycles after | serious  | The template build returns to idle     | test=fabric_reset_config     |
+|      | the tlast of a CONFIG with n = 120   |          | when the abort takes effect, with      | (extra bench,                |
+|      | left status_busy at 1 for the rest   |          | config_store and factor_seq, so        | tests/unit/run_top_runs.sh)  |
+|      | of the template build (about 2,800   |          | status_busy is 0 from the fifth        |                              |
+|      | cycles, 8,400 at n = 256). The next  |          | core_clk edge and the dropped CONFIG   |                              |
+|      | CONFIG was taken meanwhile, and its  |          | leaves the block unconfigured.         |                              |
+|      | STEP returned 0x7FC00000 for every   |          |                                        |                              |
+|      | x.                                   |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V2   | core_rst_n falling in the setup      | serious  | Every core register takes the core     | tests/unit/run_reset_crossin |
+|      | window of a core_clk edge at which   |          | reset through reset_sync_clocked,      | g.sh: two copies of the      |
+|      | the parser pops a tlast beat or the  |          | which asserts on an edge. Only the     | block, the core reset one    |
+|      | formatter offers a beat. The         |          | status outputs and the core-ready flag | cycle apart, 246 trials over |
+|      | asynchronous clear of their state    |          | are cleared at once.                   | a CONFIG and a STEP          |
+|      | changed the inputs of link registers |          |                                        |                              |
+|      | that only the fabric reset clears,   |          |                                        |                              |
+|      | which could resolve apart: a packet  |          |                                        |                              |
+|      | lost with s_axis_tready held at 0, a |          |                                        |                              |
+|      | second acknowledge, or a RESULT      |          |                                        |                              |
+|      | header taken as a whole reply.       |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V3   | The units' clear reaches them after  | serious  | The parser's take and acknowledge and  | sign-off setup on the 4.1    |
+|      | about 4 ns of reset tree, and a path |          | the formatter's offer are also gated   | layout (paths from u_core_un |
+|      | through a clear pin is not timed. On |          | by the units' reset as data. That path | it_reset_sync.stages[1])     |
+|      | the first routed 4.1 layout the      |          | from the synchronizer is an ordinary   |                              |
+|      | formatter's cleared state reached    |          | setup path.                            |                              |
+|      | the enable of stage_data's clock     |          |                                        |                              |
+|      | gate 0.52 ns late and stage_valid    |          |                                        |                              |
+|      | 0.002 ns late (router's extraction,  |          |                                        |                              |
+|      | clear arcs timed in a separate       |          |                                        |                              |
+|      | session).                            |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V4   | With the host reading nothing, a     | minor    | The formatter's room counts the beats  | test=output_fifo             |
+|      | RESULT of 15 to 17 beats (n = 23 to  |          | under way (fill, write stage and x     |                              |
+|      | 28) never completed in the output    |          | beats already started) against the 16  |                              |
+|      | FIFO, so status_step_done stayed 0,  |          | words instead of a limit of 11.        |                              |
+|      | and only 13 one-beat replies queued. |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V5   | A CONFIG with I = 65,535 and length  | minor    | The sum is 17 bits wide and the count  | test=config_length           |
+|      | 3 got LIMIT (code 3) instead of code |          | 14.                                    |                              |
+|      | 2, because ceil(I/8) wrapped in 16   |          |                                        |                              |
+|      | bits and 8,192 does not fit in 13.   |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V6   | With the units' reset two edges      | minor    | The interface specification gives the  | test=reset_core              |
+|      | later, a RESULT whose last beat is   |          | new boundary (section Core reset       |                              |
+|      | written within three edges of the    |          | alone) and the bench checks it.        |                              |
+|      | core reset now completes where it    |          |                                        |                              |
+|      | was cut before.                      |          |                                        |                              |
++------+--------------------------------------+----------+----------------------------------------+------------------------------+
+| V7   | The first layout of the repaired RTL | serious  | Global placement sees a density cap of | CHANNEL report of the        |
+|      | put parts of two lanes and the write |          | 30% over the north band, taken off     | placement stage (486 nets),  |
+|      | registers of banks 0 and 1 in the    |          | before legalization.                   | router DRC count 0           |
+|      | north band. 1,114 nets crossed the   |          |                                        |                              |
+|      | upper factor rows (653 at 4.0) and   |          |                                        |                              |
+|      | the router stopped with 1,708        |          |                                        |                              |
+|      | violations over them.                |          |                                        |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+

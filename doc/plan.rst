@@ -272,8 +272,12 @@ leaves the link alone. It clears the status registers and the core-ready flag at
 ``reset_sync_clocked``, two flops on ``core_clk`` that assert as well as release on an edge,
 because those registers feed registers of the link domain on the same clock, which a core reset
 does not clear. Cleared between two edges, they would change the inputs of those registers
-inside the setup window (release 4.1). With both resets low, ``reset_sync_clocked`` is cleared
-at once as well. The core reset state crosses to the fabric side, where it lowers
+inside the setup window (release 4.1). The clear itself reaches the units late in the cycle,
+after about 4 ns of reset tree, and the timing checks do not follow a path through a clear pin.
+The parser's take, its acknowledge and the formatter's offer are therefore also gated by the
+synchronizer's output as data, a path that the setup check times, so the link registers see the
+reset at one edge whatever the clear's arrival. With both resets low, ``reset_sync_clocked`` is
+cleared at once as well. The core reset state crosses to the fabric side, where it lowers
 ``s_axis_tready`` within 3 cycles. A core reset therefore never
 touches a signal that the host samples, except through fabric-clocked registers.
 

@@ -4,7 +4,8 @@ module reset_sync_clocked (
   input  logic rst_n_in,
   input  logic clear_n,              // asynchronous, only with every domain in reset
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released              // the same level as data, ahead of the bypass
 );
 
   logic [1:0] stages;
@@ -19,5 +20,6 @@ module reset_sync_clocked (
 
   // The bypass is the last element, so every flop below it is reset from the port in scan mode
   assign rst_n_out = scan_mode ? rst_n_in : stages[1];
+  assign released  = stages[1];
 
 endmodule

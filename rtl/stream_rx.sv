@@ -13,6 +13,7 @@ module stream_rx (
   // CORE SIDE
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        units_released,    // the core units' reset as data
   input  logic        link_rst_n,        // core side of the link, fabric reset only
   input  logic        abort,
 
@@ -350,6 +351,10 @@ module stream_rx (
       DROP:           pop = beat_valid;
       default:        pop = 1'b0;
     endcase
+    // Nothing is taken while the units' reset is asserted, as for the formatter's offer
+    if (!units_released) begin
+      pop = 1'b0;
+    end
   end
 
   assign cfg_beat          = beat_data;
@@ -367,6 +372,9 @@ module stream_rx (
     end
     if (state == REPLY_WAIT && reply_done) begin
       ack_now = 1'b1;
+    end
+    if (!units_released) begin
+      ack_now = 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@ module stream_tx (
   // CORE SIDE
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        units_released,    // the core units' reset as data
   input  logic        link_rst_n,        // core side of the link, fabric reset only
   input  logic        abort,
   input  logic        format_enable,     // the block has work
@@ -200,6 +201,13 @@ module stream_tx (
         emit_valid = 1'b0;
       end
     endcase
+    // The units' reset also holds the offer off. It comes from its synchronizer by a plain path that
+    // the setup check times, so the link registers see the reset at one edge, also where the clear
+    // of the formatter's own registers arrives late in the cycle.
+    if (!units_released) begin
+      emit_valid = 1'b0;
+      emit_last  = 1'b0;
+    end
   end
 
   assign last_written = stage_valid & stage_last;

@@ -43,6 +43,7 @@ module whakatane_ldl #(
 
   logic core_rst_sync_n;              // status and core-ready flag
   logic core_unit_rst_n;              // every other core register
+  logic core_units_released;          // the same reset as data, for the parser and formatter
   logic fabric_rst_sync_n;
   logic link_por_n;
   logic link_up;
@@ -88,7 +89,8 @@ module whakatane_ldl #(
     .rst_n_in  (core_rst_n),
     .clear_n   (link_por_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_unit_rst_n)
+    .rst_n_out (core_unit_rst_n),
+    .released  (core_units_released)
   );
 
   // Core ready for input, seen by the fabric side within three fabric_clk edges of a core reset
@@ -187,6 +189,7 @@ module whakatane_ldl #(
     .core_ready_fabric   (core_ready_fabric),
     .core_clk            (core_clk),
     .core_rst_n          (core_unit_rst_n),
+    .units_released      (core_units_released),
     .link_rst_n          (link_rst_n),
     .abort               (abort),
     .cfg_head0_valid     (cfg_head0_valid),
@@ -259,6 +262,7 @@ module whakatane_ldl #(
   stream_tx u_stream_tx (
     .core_clk            (core_clk),
     .core_rst_n          (core_unit_rst_n),
+    .units_released      (core_units_released),
     .link_rst_n          (link_rst_n),
     .abort               (abort),
     .format_enable       (unit_enable),

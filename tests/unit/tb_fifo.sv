@@ -138,6 +138,7 @@ module tb_fifo;
   stream_tx dut_tx (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
+    .units_released         (core_rst_sync_n),
     .link_rst_n             (link_rst_n),
     .abort                  (abort),
     .format_enable          (tx_format_enable),
@@ -591,6 +592,7 @@ module tb_fifo;
     .core_ready_fabric   (core_ready_fabric),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .units_released      (core_rst_sync_n),
     .link_rst_n          (link_rst_n),
     .abort               (abort),
     .cfg_head0_valid     (cfg_head0_valid),
