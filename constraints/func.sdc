@@ -84,8 +84,8 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through a reset_sync in each domain, and the
-# core units' reset also passes two flops on core_clk. Here the ports reach only the clear pins of
-# the synchronizers and the data pin of that first flop, and one core_clk period bounds that.
+# core units' reset passes two more flops on core_clk. Here the ports reach only the clear pins of
+# the synchronizers, and one core_clk period bounds that.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The ports belong to no clock, so removal against either clock has no meaning
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

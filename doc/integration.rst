@@ -1,12 +1,13 @@
 Whakatane-LDL integration notes
 ===============================
 
-Whakatane-LDL goes into the next chip as release 4.0, one hard block with its supply pins on
+Whakatane-LDL goes into the next chip as release 4.1, one hard block with its supply pins on
 TopMetal1 and every signal pin on the west edge. The chip routes over it on TopMetal2 only. The
 chip's slot is 2,420 x 3,630 um, and the block's die is 2,368.80 x 3,553.20 um. The stream
 interconnect, the clocks, the resets, the status synchronizers and the scan routing reach the
 block from the west, and the chip's ring oscillators sit in the keep-out at its southeast
-corner. Releases 1.0 to 3.2 were built for an earlier chip, with the pin field on the south edge
+corner. Release 4.1 replaces release 4.0 with the same outline, pins, pin order and supply straps.
+Releases 1.0 to 3.2 were built for an earlier chip, with the pin field on the south edge
 of a 3:2 die and the keep-out at the northeast corner.
 
 The outline, the pins, the keep-out and the supply straps follow from the block's floorplan and
@@ -135,11 +136,9 @@ without one port, a SPEF that ends after a whole net half way, a shift view with
 of ``scan_out[3]``, and a functional SDC checked as a shift one. The constraints check does not
 look at derates, load values or timing exceptions.
 
-``make compare-views`` compares the views with those of release 3.2. The port names and
-directions must be the same, every arc of release 3.2 must be present, the only added arcs
-allowed are those of ``scan_en`` in the shift views, and the port timing must be within the
-budgets of the sign-off configuration. Pin shapes and die size differ by design and are not
-compared.
+``make compare-views`` compares the views with those of release 4.0. The pins, with their names,
+directions and shapes, and the die must be the same, every arc of release 4.0 must be present
+with no arc added, and the port timing must be within the budgets of the sign-off configuration.
 
 Outline and pins
 ----------------
@@ -255,9 +254,11 @@ The SRAMs are clocked ahead of their read registers on purpose, so the shortest 
 delay of ``core_clk`` lies at the SRAM clock pins. The minimum period in a view is that of the
 block's worst internal path with the setup uncertainty of 0.24 ns.
 
-Each reset is synchronized inside its own domain. The constraints bound the path from each
-reset port to the clear pins of the synchronizers at one core period (7.14 ns) and leave hold
-out, so the chip needs no timing relation for the resets beyond the minimum length of the
+Each reset is synchronized inside its own domain. A core reset clears the status outputs at
+once and the rest of the core at the second ``core_clk`` edge after it falls, so ``core_clk``
+must run during a core reset as well as during a fabric reset. The constraints bound the path
+from each reset port to the clear pins of the synchronizers at one core period (7.14 ns) and
+leave hold out, so the chip needs no timing relation for the resets beyond the minimum length of the
 specification, section Release and minimum length. A timing view cannot carry such a bound. In
 the functional views each reset has only the recovery check of the clear pins it reaches, as a
 setup arc, and no hold arc. The chip can leave the reset inputs unclocked, and these arcs then
@@ -366,7 +367,7 @@ held asserted. The spare flops are clocked, 131 modules on ``core_clk`` and 12 o
 the scan chains, so they add gated clock load but no scan length. Their
 outputs are on no net, so the spare pins do not appear in the SPEF. The spare map
 (``doc/spare_map.tsv``) lists every spare cell by module, clock domain, instance, cell and
-place, and for the flops their clock and clock gate. It is generated from release 4.0's final layout by ``make spare-map`` and must be
+place, and for the flops their clock and clock gate. It is generated from release 4.1's final layout by ``make spare-map`` and must be
 generated again after each fix, since a used spare leaves it.
 
 Status of the figures

@@ -659,7 +659,10 @@ two-flop synchronizer on ``core_clk`` and is cleared at the second ``core_clk`` 
 ``core_rst_n`` falls (the third where the synchronizer's first stage goes metastable), because its
 registers feed registers of the link domain, whose inputs must not change between two edges.
 With both resets low the whole block is cleared at once. Each reset is released through a
-two-flop synchronizer.
+two-flop synchronizer in its own domain. After a core reset the status outputs and the core's
+ready flag leave reset at the second ``core_clk`` edge after ``core_rst_n`` rises and the rest of
+the core domain at the third, each one edge later where a synchronizer's first stage goes
+metastable.
 
 +------------------------+----------------------------+--------------------------+--------------+
 | Item                   | core_rst_n alone           | fabric_rst_n alone       | Both         |

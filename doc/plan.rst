@@ -269,7 +269,9 @@ through a ``reset_sync`` on ``fabric_clk``. The core side of each FIFO is reset 
 ``core_clk`` once the fabric reset has crossed. ``core_rst_n`` resets the core domain and
 leaves the link alone. It clears the status registers and the core-ready flag at once, through a
 ``reset_sync`` on ``core_clk``. Every other core register takes it through
-``reset_sync_clocked``, two flops on ``core_clk`` that assert as well as release on an edge,
+``reset_sync_clocked``, whose output asserts as well as releases on an edge: the port clears its
+first flop, as in ``reset_sync``, and two more flops on ``core_clk`` follow it, so that no port
+drives a data pin,
 because those registers feed registers of the link domain on the same clock, which a core reset
 does not clear. Cleared between two edges, they would change the inputs of those registers
 inside the setup window (release 4.1). The clear itself reaches the units late in the cycle,
@@ -1138,3 +1140,34 @@ own margin: nets between the bands and the middle region pass the factor rows, w
 times as straight wires, and the router's extraction reads weak drivers on those wires up to
 0.5 ns faster than sign-off's slow corner. The run record of release 4.0 gives the runs that
 led here.
+
+Release 4.1: function repairs
+-----------------------------
+
+Release 4.1 is release 4.0 with four faults of its function repaired. Outline, pins, pin order,
+keep-out, grid, clocks, port budgets and limits are release 4.0's, and its sign-off
+configuration keeps release 4.0's ports, pins, pin order and outline as frozen. The layout is a
+new run of the same flow.
+
+* A fabric reset stops every unit that a CONFIG keeps busy, the template build in ``assembly``
+  included. Before, the build ran to its end, up to 8,400 cycles, while the next CONFIG was
+  parsed.
+* The core units take the core reset through ``reset_sync_clocked`` (a flop that the port clears
+  and two flops behind it, so its output asserts and releases on a ``core_clk`` edge), and the parser's take and acknowledge and the formatter's
+  offer are gated by the same level as data (section Clocks, resets and modes). The units are
+  cleared at the second ``core_clk`` edge after ``core_rst_n`` falls, so a RESULT whose last
+  beat is written at or before the third edge completes. The interface specification gives the
+  edges.
+* The formatter counts the beats under way (FIFO fill, the write stage and the x beats whose
+  read has started) and offers a beat while that count and the beat stay within the 16 words,
+  so the FIFO fills and the output register holds a 17th beat.
+* The CONFIG length formula's index term is formed from a 17-bit sum into 14 bits.
+
+The repaired netlist, placed by release 4.0's flow, put parts of two lanes and the write
+registers of banks 0 and 1 in the north band, and the route over the upper factor rows did not
+close. The placement stage now caps the north band at 30% density during global placement,
+which keeps lane logic below the upper factor rows as this plan's region table intends
+(``doc/flow.rst``, section Changes for release 4.1).
+
+``make compare-views`` takes release 4.0's views as its reference: the same pins and die, every
+arc of release 4.0 and no added arc. Release 4.0 itself is rebuilt from the tree of e1bcff7.
