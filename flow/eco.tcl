@@ -99,11 +99,11 @@ if {[total_of $violations] == 0} {
 }
 
 # REPAIR ROUNDS
-# Each round repairs on extracted wires, routes the changes and extracts again. A hold repair
-# can cost setup elsewhere, so a round that leaves violations is followed by another, three at
-# most.
+# Each round repairs on extracted wires, routes the changes and extracts again. The first round
+# runs even with no violation counted, for the electrical margin below. A hold repair can cost
+# setup elsewhere, so a round that leaves violations is followed by another, three at most.
 set round 0
-while {[total_of $violations] > 0 && $round < 3} {
+while {($round == 0 || [total_of $violations] > 0) && $round < 3} {
   incr round
   set old_cells [cell_table $block]
 
@@ -111,9 +111,9 @@ while {[total_of $violations] > 0 && $round < 3} {
   # cells on paths that meet timing. New and resized cells take estimated wires until they are
   # routed, the rest keep their extracted ones.
   global_route -start_incremental
-  if {[dict get $violations slew] + [dict get $violations capacitance] + [dict get $violations fanout] > 0} {
-    repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
-  }
+  # Counted on the router's nominal extraction, slew and capacitance can pass here and fail at
+  # sign-off's maximum RC, 12% higher, so the first round always repairs them with the margin
+  repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
   if {[dict get $violations setup] > 0} {
     repair_timing -setup -setup_margin $setup_margin(detailed_route)
   }
