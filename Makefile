@@ -666,7 +666,8 @@ release-2.0-signoff: release-2.0 release-1.0 release-1.1
 # The views against release 4.0's: the same pins, every 4.0 arc and port timing within budget
 REFERENCE_HANDOFF := $(RELEASE_4_0_DIR)/build/pnr/handoff
 REFERENCE_VIEWS = $(MAKE) release-4.0 && $(RELEASE_4_0_MAKE) handoff
-COMPARE_BUDGETS := --limits signoff/$(TOP)_4_1.limits.toml --limits signoff/$(TOP)_4_1.toml
+# Release 4.1's limits file only includes release 4.0's, where the port budgets stand
+COMPARE_BUDGETS := --limits signoff/$(TOP)_4_0.limits.toml --limits signoff/$(TOP)_4_1.toml
 
 .PHONY: compare-views
 compare-views: handoff
