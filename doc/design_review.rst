@@ -436,7 +436,7 @@ the repaired RTL.
 |      | was cut before.                      |          |                                        |                              |
 +------+--------------------------------------+----------+----------------------------------------+------------------------------+
 | V7   | The first layout of the repaired RTL | serious  | Global placement sees a density cap of | CHANNEL report of the        |
-|      | put parts of two lanes and the write |          | 30% over the north band, taken off     | placement stage (486 nets),  |
+|      | put parts of two lanes and the write |          | 30% over the north band, taken off     | placement stage (508 nets),  |
 |      | registers of banks 0 and 1 in the    |          | before legalization.                   | router DRC count 0           |
 |      | north band. 1,114 nets crossed the   |          |                                        |                              |
 |      | upper factor rows (653 at 4.0) and   |          |                                        |                              |

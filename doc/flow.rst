@@ -219,8 +219,9 @@ place            Global placement, first and timing-driven, sees   The repaired 
                  the read-register strips (``north_band_density``  banks 0 and 1 in the north band: 1,114 nets
                  in the block's settings, ``north_band_blockage``  crossed the upper factor rows (653 at release
                  in ``bands.tcl``). The cap is taken off before    4.0) and the router ended with 1,708 violations
-                 legalization, since the spare modules stand       over them. With the cap 486 cross and the route
-                 fixed in the band.                                closes.
+                 legalization, since the spare modules stand       over them. With the cap 486 to 587 cross in the
+                 fixed in the band.                                runs of release 4.1 (508 in the signed one), and
+                                                                   the route closes.
 ===============  ================================================  ================================================
 
 The view comparison of release 4.1 takes release 4.0's views as its reference, and the outline

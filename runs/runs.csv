@@ -59,3 +59,12 @@ signoff_record_4_0_H,9d5969c,whole sign-off in a clean clone,4,145747,,0.147,0,0
 ci_4_0_H,52f7988,CI in a clean clone,4,145747,,,,,,0,"make ci with three jobs: passed in 1,440 s (24.0 min), empty HOME, beside the record run's project checks and the start of --release"
 signoff_release_4_0_H,9d5969c,whole sign-off --release,4,145747,,0.147,0,0.136,0,0,"SIGNOFF PASS 31 checks, record 18 of 18, 4,249 s, peak 46,441 MiB, on the record run's build"
 run_4_0_I,uncommitted trial on afb0413,routed and sign-off slack,4,,,0.234,,0.114,0,0,"one setup round after the global route stage's hold repairs and incremental reroute: global route -0.068 ns (from -0.657), router +0.465 ns, signoff --only parasitics,slack +0.234 ns setup and +0.114 ns hold; drop from placement 0.635 ns, both stage margins still missed; not in the flow"
+run_4_1_A,uncommitted RTL of edc2434 (main build),detailed route,4,146076,,-0.790,-3.496,0.273,,1708,"repaired RTL with release 4.0's flow: placement +0.807 ns, clock tree -0.117 ns (recovery of the units' reset), global route -0.790 ns after repair; 1,114 nets across the upper factor rows (4.0: 653), lanes 0 and 1 and the write registers of banks 0 and 1 partly in the north band; detailed routing stopped at 1,708 violations over the upper factor rows; stopped"
+run_4_1_B_routability,trial on edc2434,global route,4,,,-3.847,-320.7,0.219,,,"timing-driven placement with -routability_driven: crossing count unchanged (1,114), global route -3.85 ns after repair; stopped"
+run_4_1_B_blockage,trial on edc2434,placement,4,,,,,,,,"north band blockage of 30% and 38% kept through legalization: 599 and 571 nets across the upper rows, legalization failed on the read-register strips and the fixed spares"
+run_4_1_B_cap,trial on edc2434 (flow of 241489d),routed,4,,,0.465,0,0.360,0,0,"north band cap of 30% during global placement only: 486 and 801 nets across the upper and lower rows, bands 17.9/58.6/52.5%, placement +0.860 ns (38%: 511/795, +0.299 ns), router's extraction +0.465 ns; clear-arc timing in a separate session: stage gate enable -0.519 ns, stage_valid -0.002 ns"
+run_4_1_C,trial on uncommitted RTL after 241489d,placement,4,,,0.386,,,,,"units' reset net used as data in the parser and formatter: synthesis folded the bypass mux into logic, the reset tree found 1 load instead of 4,810, worst placement path a recovery path from core_rst_n; stopped"
+signoff_record_4_1_D,f56af48,whole sign-off in a clean clone (stopped),4,,,0.558,0,0.366,0,0,"placement +0.865 ns, 587/716 nets across the rows, route 0 violations, router's extraction +0.558 ns (sign-off library); CI of f56af48 failed on an unconstrained endpoint (data pin of u_core_unit_reset_sync.stages[0]); sign-off stopped after 29 minutes with 16 checks passed"
+ci_4_1_E,d21030f,CI in a clean clone,4,,,0.690,0,0.101,0,0,"make ci with three jobs: passed in 2,113 s (35.2 min), empty HOME, beside the record run's build and the start of its sign-off; the unit benches now build the whole block twice more (reset crossing, extra bench runs)"
+signoff_record_4_1_F,c007031,whole sign-off (incremental build in the clone of d21030f),4,145525,,0.399,0,0.131,0,0,"ECO stage margin round: 12 buffers added, 5 resized, 358 nets rerouted, 0 violations; make signoff --record: SIGNOFF PASS 29 checks, sign-off command 5,364 s; 77.45 mW, IR 0.082%, mutants 26 of 30; stage margins: placement +0.879, global route -0.929 (missed), routed +0.399 ns sign-off (drop 0.480, held); final DEF c4f0a6d4..."
+signoff_record_4_1_E,d21030f,whole sign-off in a clean clone (stopped),4,145525,,0.723,0,0.101,0,0,"route 0 violations, router extraction +0.690 ns (+0.723 sign-off library), final DEF 3dfcca65...; sign-off failed electrical only (3 pins at max RC: slew 2.556/2.507 ns and 0.611/0.595 ns, capacitance 664.9/600 fF), 16 checks passed before the stop at 29 minutes"

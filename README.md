@@ -6,22 +6,28 @@ matrix on a fixed band pattern (order up to 256), factors it as L D L^T in FP32 
 right-hand side folded in, solves for the search direction and returns it with a pivot report.
 Packets arrive and leave on two 64-bit AXI4-Stream ports on `fabric_clk` (100 MHz), and the
 arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It is one flat block
-on IHP SG13G2 with four update lanes and 14 SRAMs. The current release is 4.0, the block for the
-next chip: release 3.2's function (`status_step_done` as a level) on a 2:3 outline of
-2,368.80 x 3,553.20 um with every port on the west edge and the keep-out at the southeast corner.
+on IHP SG13G2 with four update lanes and 14 SRAMs. The current release is 4.1: release 4.0, the
+block for the next chip (release 3.2's function on a 2:3 outline of 2,368.80 x 3,553.20 um with
+every port on the west edge and the keep-out at the southeast corner), with four repairs of its
+function. A fabric reset now stops a CONFIG's template build, a core reset reaches the link
+registers' inputs only at a `core_clk` edge, the output FIFO fills all 16 words, and the
+CONFIG length formula no longer wraps.
 
-![Release 4.0 placed](doc/layout.png) ![Release 4.0 final](doc/layout_final.png)
+![Release 4.1 placed](doc/layout.png) ![Release 4.1 final](doc/layout_final.png)
 
-The pictures are release 4.0's placed design before the clock tree and its final layout
-(`make signoff` build of 9d5969c in a clean clone): SRAMs in blue, the southeast keep-out in dark blue, the 143 spare modules among
-the cells, every pin on the west edge. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
+The pictures are release 4.1's placed design before the clock tree and its final layout
+(`make signoff` build of d21030f in a clean clone): SRAMs in blue, the southeast keep-out in
+dark blue, the 143 spare modules among the cells, every pin on the west edge. The north band
+between the two top macro rows holds little beyond `assembly` and `config_store`, which the
+placement's density cap there intends. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
 the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows release 3.1).
 
 ## Releases
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 4.0 | mainline (`make gds`), signed at 9d5969c | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design, their flops behind clock gates; final DEF 5df2c30e... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss the stage margins (pending) | setup +0.147 ns at 7.14 ns, hold +0.354/+0.136 ns, 79.23 mW at 140 MHz, idle 6.39 mW (bar 12 mW), 24,615 nJ a workload, IR 0.094%, mutants 26 of 30 |
+| 4.1 | mainline (`make gds`), signed at c007031 | new layout of the repaired RTL by release 4.0's flow with a density cap over the north band at placement and an electrical margin in the ECO stage; release 4.0's outline, pins, pin order and straps (frozen check); final DEF c4f0a6d4... | **SIGNOFF PASS** with `--record` (29 checks, `make signoff` in a clone whose stages up to routing were built from a clean checkout of d21030f); `--release` not run | setup +0.399 ns at 7.14 ns, hold +0.376/+0.131 ns, 77.45 mW at 140 MHz (clock 25.48 mW), 24,062 nJ a workload, IR 0.082%, mutants 26 of 30 (14 of 20 control), step 9,185 cycles |
+| 4.0 | tree of e1bcff7 (`make release-4.0`), signed at 9d5969c | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design, their flops behind clock gates; final DEF 5df2c30e... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss the stage margins (pending) | setup +0.147 ns at 7.14 ns, hold +0.354/+0.136 ns, 79.23 mW at 140 MHz, idle 6.39 mW (bar 12 mW), 24,615 nJ a workload, IR 0.094%, mutants 26 of 30 |
 | 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
 | 3.0 | tree of ae6f41d (`make release-3.0`), RTL of 747be51, layout of 0e5ef89 | 140 MHz speed grade of 2.0 on the same outline, pins and pin order; final DEF 2facae22... | **SIGNOFF PASS** with `--release`, 31 checks pass, record 18 of 18; recorded run 30 pass | setup +0.026 ns at 7.14 ns, hold +0.396/+0.115 ns, 74.61 mW at 140 MHz, idle 6.03 mW, 23,180 nJ a workload, IR 0.070%, mutants 26 of 30 |
@@ -31,9 +37,14 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 
 ### Sources of each release
 
-The mainline's sources are those of release 4.0: release 3.2's function, with its change patch
-merged into the RTL, interface specification and bench (the bench equals the locked one), and
-release 4.0's layout flow, which `make gds` runs into `build/pnr`. Releases 3.0, 3.1 and 3.2 are
+The mainline's sources are those of release 4.1: release 4.0's RTL, specification and bench with
+the four function repairs and their tests, and release 4.0's layout flow with one placement
+change, which `make gds` runs into `build/pnr`. Release 4.0 is rebuilt from the whole tree of
+e1bcff7, the last commit before the repairs: `make release-4.0` writes that tree into
+`build/release_4_0`, runs its `make gds` and checks the final DEF byte for byte (5df2c30e...,
+matched in 12 minutes on 2026-12-26); `make release-4.0-signoff` runs that tree's `make signoff`,
+which builds release 3.2 inside it. The text below on releases 3.0 to 3.2 describes the tree of
+e1bcff7, whose targets the mainline keeps. Releases 3.0, 3.1 and 3.2 are
 rebuilt from the whole tree of ae6f41d, the last commit before the merge: `make release-3.0`,
 `make release-3.1` and `make release-3.2` write that tree into `build/release_3` and run its
 `make gds`, `make SPARES=1 gds` and `make LEVEL=1 gds`, each checking its final DEF byte for
@@ -51,7 +62,70 @@ signed final DEFs byte for byte (run `released_rebuild`). `make release-signoff`
 sign-off and own checks in that tree. Their configurations (`signoff/whakatane_ldl.toml` and
 `signoff/whakatane_ldl_1_1.toml`) are in that tree, and their rows stay in `runs/signoff.csv`.
 
+### Release 4.1
+
+Release 4.1 repairs four faults of release 4.0's function and is laid out anew by the same flow
+on the same outline, pins, pin order and straps (`signoff/whakatane_ldl_4_1.toml`, whose
+`[frozen]` table keeps release 4.0's ports, pins, pin order and outline). The plan's section on
+release 4.1 describes the repairs, `runs/release_4_1.rst` records the runs, and the design
+review's table for release 4.1 gives the failing cases.
+
+- A fabric reset stops every unit that a CONFIG keeps busy, the template build included:
+  `status_busy` is 0 from the fifth `core_clk` edge after `fabric_rst_n` falls and the dropped
+  CONFIG leaves the block unconfigured (interface specification, Fabric reset alone).
+- The core units take the core reset through `reset_sync_clocked`, whose output asserts and
+  releases on a `core_clk` edge, and the parser's take and acknowledge and the formatter's offer
+  are gated by the same level as data, so the link registers, which only the fabric reset
+  clears, never see a unit's output change between edges. The status outputs and the core-ready
+  flag still clear at once. A RESULT whose last beat is written at or before the third
+  `core_clk` edge after `core_rst_n` falls now completes (specification, Resets and Core reset
+  alone).
+- The output FIFO fills its 16 words and the output register holds a 17th beat, so a RESULT of
+  up to 17 beats (n up to 28) and 17 one-beat replies are written with the host reading nothing.
+- The CONFIG length formula no longer wraps for I from 65,529 to 65,535.
+- Tests: `+test=fabric_reset_config`, `+test=output_fifo` and `+test=config_length` (an extra
+  bench of the sign-off configuration, and `tests/unit/run_top_runs.sh` in `make
+  unit-benches`), and the reset-crossing bench (`tests/unit/run_reset_crossing.sh`, two copies of
+  the block with the core reset one cycle apart, 246 trials). Each failed on release 4.0's RTL and
+  passes on 4.1's. `reset_core`'s whole/cut boundary follows the specification's new one, and
+  the reset sweeps time the reset from the read the bench grants.
+- Layout: the repaired netlist, placed by release 4.0's flow, put parts of two lanes in the north
+  band, and the route over the upper factor rows stopped at 1,708 violations. Global placement
+  now sees a 30% density cap over the north band (`doc/flow.rst`, Changes for release 4.1):
+  508 nets cross the upper factor rows and 845 the lower (4.0: 653 and 700), placement setup
+  +0.879 ns, and the route closes with 0 violations and 0 antenna faults.
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` of c007031 gave **SIGNOFF PASS** with 29
+  checks (lock, rebuilt, levels, faults and record not applicable): setup +0.399 ns at 7.14 ns
+  and hold +0.131 ns at fast (+0.376 ns at slow), shift +22.27/+0.131 ns, 77.45 mW on the
+  workload (clock tree 25.48 mW), 24,062 nJ a workload, IR drop 0.98 mV (0.082%), electrical 19
+  of 19, frozen 4 of 4 against release 4.0's final layout, mutants 26 of 30 and 14 of 20, 98.4%
+  of lines and 97.3% of branches, 145,525 cells synthesized and 197,400 placed, die
+  8,416,820 um2. It ran in the clone of d21030f's clean-checkout build, whose stages up to
+  routing are unchanged at c007031: the ECO stage, the final stage, the GDS and the sign-off
+  were redone there (the sign-off command 5,364 s). Release 4.0 was rebuilt from its tree in the
+  same clone (final DEF 5df2c30e... matched). The whole sign-off of d21030f had failed in
+  electrical alone, 3 pins at maximum RC (`runs/release_4_1.rst`, run E), which the ECO stage
+  now repairs. Of the project's checks on that build, floorplan and scan (32 of 32), layout and
+  four-state passed, and the stage margins held at placement (+0.879 ns) and on the routed
+  layout (+0.399 ns on sign-off's parasitics, a drop of 0.480 ns against 0.60) but missed at
+  global route (-0.929 ns against 0.05; pending). Correlation (2.38% on 2,000 paths), scan
+  shift of all 16 chains, spare spacing (14 of 14), idle power (6.192 mW against 12) and the
+  view comparison with release 4.0 (the same pins and shapes, the same set of arcs in all four
+  views, port timing within budget) passed; the view comparison first stopped because it read
+  the port budgets only from release 4.1's limits file, which includes 4.0's, and passed once
+  the Makefile named 4.0's file. The cell library revision check (`make library-revision`) was still
+  running when this was written, and its result is not recorded for release 4.1.
+
+Open for release 4.1: the global-route stage margin (`stage_margins_4_1` in `signoff/pending`,
+with its cause); `--release` was not run; the sign-off ran on an incremental build (stages up to
+routing from the clean checkout of d21030f, unchanged at c007031); the placement stage did not
+build the fabric reset's tree on this layout (Known weaknesses). Release 1.0's mutation row
+stays (`tool:`).
+
 ### Release 4.0
+
+Built from the tree of e1bcff7 since release 4.1 (`make release-4.0`); the text below describes
+that tree, in which `make gds` and `make signoff` build and sign release 4.0.
 
 Release 4.0 is the block for the next chip of the family: release 3.2's function at release
 3.0's speed grade, laid out anew by the flow on the chip's slot of 2,420 x 3,630 um. What the
@@ -317,28 +391,30 @@ release 2.0 figures from its recorded sign-off and the project's checks on the l
 (`runs/release_3_0.rst`), release 3.1 figures from its recorded sign-off in a clean clone of
 3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), and release 3.2 figures
 from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 3f14ddc) and the project's checks of that run (`runs/release_3_2.rst`), and release 4.0 figures from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of 9d5969c) and the project's checks of that run (`runs/release_4_0.rst`), unless
-the run column says otherwise. Releases 3.0 to 4.0 run `core_clk` at 7.14 ns.
+clean clone of 9d5969c) and the project's checks of that run (`runs/release_4_0.rst`), and release
+4.1 figures from its recorded sign-off of c007031 (run F) and the project's checks on that build
+(`runs/release_4_1.rst`), unless the run column says otherwise. Releases 3.0 to 4.1 run
+`core_clk` at 7.14 ns.
 
-| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 4.0 | Run |
-|---|---|---|---|---|---|---|---|---|---|
-| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
-| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | 12 of 12 runs, 98.18% lines, 96.91% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | 26 of 30, 15 of 20 control | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.147 ns at 7.14 ns; +0.056 ns with the kit library 0.1.4 | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.354 ns slow, +0.136 ns fast (0.1.4: +0.108 ns) | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +22.97 ns, +0.136 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.250 ns; views compared with 3.2, 4 `scan_en` arcs added | sign-off |
-| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
-| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | 2:3 outline of the next chip: 2,368.80 x 3,553.20 um (8,416,800 um2, slot 8,784,600), 62.6% at the trial placement | sign-off goal, `check_floorplan.py` |
-| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | new layout; ports kept against 3.2 (names and directions, on the west edge) | sign-off frozen and goals |
-| Keep-out, pins on their edge, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | 32 of 32 pass (west edge, southeast keep-out, 2:3), 429 spare flops off the chains, 16 of 16 chains shift | `check_floorplan.py`, `scan_shift.py` |
-| No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | pass | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.094% (1.124 mV) | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 4.13% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.147 ns, drop 0.722 against 0.60; global route -0.657 ns), held on the router's (routed +0.474 ns) but for global route; pending | `make correlation` |
-| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | 145,747 synthesized, 196,096 placed | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 79.23 mW at 140 MHz (clock 27.55 mW); 24,615 nJ a workload; idle 6.39 mW (bar 12 mW) | sign-off, `make idle-power` |
+| Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 4.0 | Release 4.1 | Run |
+|---|---|---|---|---|---|---|---|---| --- |---|
+| Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
+| Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | 12 of 12 runs, 98.18% lines, 96.91% branches | 12 of 12 runs and the 3 of the extra bench, 98.41% lines, 97.31% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | 26 of 30, 15 of 20 control | 26 of 30, 14 of 20 control | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.147 ns at 7.14 ns; +0.056 ns with the kit library 0.1.4 | +0.399 ns at 7.14 ns | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.354 ns slow, +0.136 ns fast (0.1.4: +0.108 ns) | +0.376 ns slow, +0.131 ns fast | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +22.97 ns, +0.136 ns | +22.27 ns, +0.131 ns | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.250 ns; views compared with 3.2, 4 `scan_en` arcs added | pass; port skew 0.220 ns; electrical 19 of 19 after the ECO stage's margin round | sign-off |
+| DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
+| 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | 2:3 outline of the next chip: 2,368.80 x 3,553.20 um (8,416,800 um2, slot 8,784,600), 62.6% at the trial placement | release 4.0's outline, 62.59% at placement | sign-off goal, `check_floorplan.py` |
+| ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | new layout; ports kept against 3.2 (names and directions, on the west edge) | new layout; ports, pins, pin order and outline kept against 4.0 (4 of 4) | sign-off frozen and goals |
+| Keep-out, pins on their edge, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | 32 of 32 pass (west edge, southeast keep-out, 2:3), 429 spare flops off the chains, 16 of 16 chains shift | 32 of 32 pass, 429 spare flops off the chains; scan shift 16 of 16 | `check_floorplan.py`, `scan_shift.py` |
+| No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | pass | pass | `four_state.sh` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.094% (1.124 mV) | 0.082% (0.98 mV) | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 4.13% | 2.38% | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.147 ns, drop 0.722 against 0.60; global route -0.657 ns), held on the router's (routed +0.474 ns) but for global route; pending | held at placement (+0.879 ns) and routed (+0.399 ns sign-off, +0.494 ns router; drop 0.480 against 0.60); missed at global route (-0.929 ns); pending | `make correlation` |
+| Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | 145,747 synthesized, 196,096 placed | 145,525 synthesized, 197,400 placed | sign-off |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 79.23 mW at 140 MHz (clock 27.55 mW); 24,615 nJ a workload; idle 6.39 mW (bar 12 mW) | 77.45 mW at 140 MHz (clock 25.48 mW); 24,062 nJ a workload; idle 6.19 mW (bar 12 mW) | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -346,36 +422,43 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
 
 ## Build, test and sign off
 
-- `make gds` builds release 4.0 stage by stage into `build/pnr`. A stage, the GDS merge and the
+- `make gds` builds release 4.1 stage by stage into `build/pnr`. A stage, the GDS merge and the
   fill are redone when their inputs' content changes. `make WORK=build/NAME final` builds a
   trial in a folder of its own from the same synthesis. `doc/flow.rst` describes the stages and
   what a next block supplies.
 - `make ci` is the test command, which `.ci/run` calls. It runs three jobs side by side: release
-  4.0's layout up to GDS with the floorplan check and `signoff run --early` on the placed
+  4.1's layout up to GDS with the floorplan check and `signoff run --early` on the placed
   design, then the layout check, the equivalence of the routed netlist with the RTL, the hand-off
   views with their read-back, the scan shift and the spare spacing on the final layout; the
   sign-off checks `lock,design,bench,mutants,coverage` (four jobs); and the model tests, the unit
-  benches, the four-state check, the bench at `LANES` 8 and 9 and `lock,design,bench`. The
-  rebuilds of releases 3.0 to 3.2, the whole sign-off, correlation, the library revisions, the
-  view comparison and idle power run only at a release (`make signoff`). `.ci/run` first checks for 8 GB free under `build/` (`CI_MIN_FREE_GB`), since a full disk once stopped a CI run midway. CI of commit 52f7988 in a clean clone, with an empty HOME, passed in 1,440 s (24.0 min), while the project's checks of the record run and the start of `--release` ran beside it; alone, CI of 0159076 took 1,136 s.
-- `make release-3.0`, `release-3.1`, `release-3.2`, `release-2.0`, `release-1.0` and
-  `release-1.1` rebuild the earlier releases and check their final DEFs byte for byte. The
+  benches (with the reset-crossing bench and the runs of the extra bench), the four-state check, the bench at `LANES` 8 and 9 and `lock,design,bench`. The
+  rebuilds of releases 3.0 to 4.0, the whole sign-off, correlation, the library revisions, the
+  view comparison and idle power run only at a release (`make signoff`). `.ci/run` first checks for 8 GB free under `build/` (`CI_MIN_FREE_GB`), since a full disk once stopped a CI run midway. CI of commit 52f7988 in a clean clone, with an empty HOME, passed in 1,440 s (24.0 min), while the project's checks of the record run and the start of `--release` ran beside it; alone, CI of 0159076 took 1,136 s. CI of d21030f (release 4.1's RTL and tests) in a clean clone
+  passed in 2,113 s (35.2 min), over the 30-minute aim, beside the record run's build and the start
+  of its sign-off; the reset-crossing bench and the extra bench's runs each build the whole block
+  in the simulator.
+- `make release-4.0`, `release-3.0`, `release-3.1`, `release-3.2`, `release-2.0`, `release-1.0`
+  and `release-1.1` rebuild the earlier releases and check their final DEFs byte for byte. The
   metal-only and antenna trials of releases 3.1 and 3.2 run in the tree of ae6f41d (`make -C
   build/release_3 SPARES=1 metal-eco-trial`, `antenna-trial`).
 - `make library-revision` times the final layout's sign-off parasitics with the kit's cell
   library and with sign-off's copy, in both modes, and fails on a negative slack.
-- `make signoff` signs the current release, 4.0: it builds release 4.0 and, beside it, release
-  3.2 from its tree (the start of the frozen check and the reference of the view comparison),
+- `make signoff` signs the current release, 4.1: it builds release 4.1 and, beside it, release
+  4.0 from its tree (the start of the frozen check and the reference of the view comparison),
   runs the whole sign-off and then the project's checks: floorplan and scan, layout, four-state,
   scan shift, correlation and stage margins, cell library revisions, hand-off views, view
-  comparison with release 3.2, idle power and spare spacing. `SIGNOFF_FLAGS` passes `--record`
+  comparison with release 4.0, idle power and spare spacing. `SIGNOFF_FLAGS` passes `--record`
   or `--release`, which the command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job
-  count. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 9d5969c: 7,835 s (130.6 min) from an empty build folder through both builds, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 45,105 MiB of the machine's memory in use. The target failed on the stage-margin miss above.
+  count. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 9d5969c: 7,835 s (130.6 min) from an empty build folder through both builds, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 45,105 MiB of the machine's memory in use. The target failed on the stage-margin miss above. For release 4.1 the command
+  ran with `--record` in the clone built from a clean checkout of d21030f, after c007031 changed
+  only the ECO stage (5,364 s for the command), and the project's checks ran after it in that
+  clone as separate make calls.
 - The earlier releases' sign-offs are targets of their own, each with the date of its last whole
-  run: `make release-3.2-signoff` (2026-12-24), `release-3.1-signoff` (2026-12-24),
+  run: `make release-4.0-signoff` (2026-12-25, as `make signoff` of 9d5969c),
+  `make release-3.2-signoff` (2026-12-24), `release-3.1-signoff` (2026-12-24),
   `release-3.0-signoff` (2026-12-24), and `make release-signoff` for release 2.0 (2026-12-24)
   and releases 1.0 and 1.1 (2026-12-23) in their trees. `make release-signoff-all` runs all of
-  them after release 4.0's.
+  them after release 4.1's.
 - `make ir-drop` runs OpenROAD's own static drop analysis with the workload's activity of the
   last sign-off run (`runs/ir_analysis.rst`).
 
@@ -402,20 +485,27 @@ TopMetal2 grid behind the IR figure, the keep-out and the port timing.
 | Folder | Contents |
 |---|---|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog, one module per file; top `whakatane_ldl` |
-| `tb/` | self-checking testbench (twelve runs) and its notes |
+| `tb/` | self-checking testbench (twelve runs in `design.json`, three more as the sign-off configuration's extra bench) and its notes |
 | `model/` | bit-exact FP32 reference model, schedule compiler, reference problem, cycle and accuracy models, case generator |
-| `tests/` | model tests, unit benches of the FP32 units, generated cases |
+| `tests/` | model tests, unit benches (FP32 units, stream FIFOs, SRAM wrappers, the core reset against the link registers, the extra bench's runs), generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | technology set-up generator and the reusable layout stages (floorplan with spare modules, grid, placement with scan and reset trees, clock tree, routing, timing ECO, functional ECO, metal-only ECO, final, netlist, layout check, hand-off views, IR drop, GDS merge and fill, pictures) |
-| `flow/block_4_0/` | release 4.0's own layout files: settings, floorplan, power grid, band reports, spare grid (release 3.x's are in the tree of ae6f41d) |
+| `flow/block_4_0/` | the 2:3 block's own layout files (releases 4.0 and 4.1): settings, floorplan, power grid, band reports and the north-band cap, spare grid (release 3.x's are in the tree of ae6f41d) |
 | `tools/` | everything that names the team's tools: make include, synthesis script, router hook, log excerpts |
 | `eco/` | release 1.1's change (in the mainline from release 2.0); release 3.2's change and trials are in the tree of ae6f41d |
-| `signoff/` | release 4.0's sign-off configuration, the locked limits of every release and the pending list (the earlier releases' configurations are in their trees) |
-| `doc/` | interface specification, plan, design review, integration notes, layout flow, spare map (generated from release 4.0's final layout by `make spare-map`), layout pictures (`make doc/layout.png doc/layout_final.png`) |
+| `signoff/` | release 4.1's sign-off configuration, the locked limits of every release and the pending list (the earlier releases' configurations are in their trees) |
+| `doc/` | interface specification, plan, design review, integration notes, layout flow, spare map (generated from release 4.1's final layout by `make spare-map`), layout pictures (`make doc/layout.png doc/layout_final.png`) |
 | `runs/` | run table and records |
 | `scripts/` | floorplan and scan check, layout check, scan shift and four-state simulations, correlation and stage margins, cell library revisions, supply feed points, lane-count bench, released tree, net comparison, spare spacing and map, clock wire shares, picture shrink |
 
 The design is one flat level, so no flat-timing script across levels is needed.
+
+The scripts of ECOs that the mainline's layout no longer runs stay in the tree unchanged, outside
+the build and CI: `eco/nonfinite_source.patch`, `eco/nonfinite_source.tcl` and
+`flow/functional_eco.tcl` run at commit 90cf855 (`make release-1.1`), and `flow/metal_eco.tcl`,
+`flow/eco_route.tcl`, `flow/eco_picture.tcl` and `scripts/eco_net_diff.py` at commit ae6f41d
+(`make release-3.2` and the trials in `build/release_3`). The timing ECO stage
+(`flow/eco.tcl`) is part of the mainline's flow.
 
 ## Known weaknesses and items not run
 
@@ -531,4 +621,32 @@ Each entry names the release on which it was measured or seen.
 - Release 4.0: the whole sign-off at six jobs leaves little memory: `--release` of 9d5969c
   peaked at 46,441 MiB of the machine's 48 GiB (memory in use on the whole machine, sampled
   every 10 s). Nothing else may run beside it; a smaller machine needs fewer jobs.
+- Release 4.1: the three runs for the repairs of the CONFIG build, the output FIFO and the
+  length formula are an extra bench of the sign-off configuration, because `design.json` takes
+  twelve runs; the command runs an extra bench in its coverage and mutation checks but not in
+  its bench check, and not at a release. `tests/unit/run_top_runs.sh` (`make unit-benches`, in
+  CI) runs them with their verdicts. They run at `LANES` 4 only.
+- Release 4.1: the reset-crossing bench shows that the link registers take the same values
+  whether the core reset falls before or after an edge; it models no metastability and runs one
+  small problem (corners, n = 2) with `m_axis_tready` at 1. That the link registers' inputs
+  settle between edges on the layout rests on the units' reset reaching the parser and formatter
+  as data, a path that sign-off's setup check times; the path through the units' clear pins was
+  timed once, on run B's layout, in a session with clear-to-output arcs (`runs/release_4_1.rst`,
+  run C), and is not part of any check.
+- Release 4.1: the bench allows 18 unread beats after a packet's tlast where the specification
+  now gives 17 (16 in the FIFO and one in the output register), so the one-packet-at-a-time
+  check is one beat loose; `+test=output_fifo` checks the 17. The cut side of the core-reset
+  boundary rests on one sweep point in each `reset_core` run. `tb_fifo` resets `stream_tx` and
+  `stream_rx` at once, not through the clocked synchronizer, so it tests the units on their own.
+  The twelve runs take 51 to 60 s on sign-off's simulator, over the 40 s it asks for.
+- Release 4.1: the placement stage's north-band cap was chosen from two trials (30% and 38%),
+  judged by the nets crossing the upper factor rows and the placement slack; it was not swept.
+- Release 4.1: the placement stage looks for each reset synchronizer's bypass mux on the flop's
+  own net. On the signed layout timing-driven placement had put a buffer between
+  `u_fabric_reset_sync.stages[1]` and its mux, so the fabric reset's 105 loads kept design
+  repair's buffers instead of a tree by location; sign-off's recovery and slew checks pass. The
+  stage was not changed in this release.
+- Release 4.1: the ECO stage's first round now always repairs slew and capacitance with a 15%
+  margin; on the signed layout it added 12 buffers and rerouted 358 nets, which took 0.196 ns of
+  setup on the router's extraction (+0.690 to +0.494 ns).
 - No locked limit was found to misstate the requirements.
