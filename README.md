@@ -16,7 +16,7 @@ CONFIG length formula no longer wraps.
 ![Release 4.1 placed](doc/layout.png) ![Release 4.1 final](doc/layout_final.png)
 
 The pictures are release 4.1's placed design before the clock tree and its final layout
-(`make signoff` build of d21030f in a clean clone): SRAMs in blue, the southeast keep-out in
+(the record run's build: placed from a clean checkout of d21030f, final after c007031's ECO stage): SRAMs in blue, the southeast keep-out in
 dark blue, the 143 spare modules among the cells, every pin on the west edge. The north band
 between the two top macro rows holds little beyond `assembly` and `config_store`, which the
 placement's density cap there intends. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
