@@ -115,9 +115,12 @@ cts            ``4_cts.odb``                           Port buffers, clock trees
                                                        corners.
 route          ``5_route.odb``                         Keep-out check, SRAM input diodes, global
                                                        route and repair up to the floor that
-                                                       placement and the tree leave, antennas,
-                                                       detailed route, repair on extracted wires up
-                                                       to the highest floor of the earlier stages.
+                                                       placement and the tree leave, hold repair
+                                                       and incremental reroute, then setup rounds
+                                                       on the new routes until the stage's margin
+                                                       holds (three at most), antennas, detailed
+                                                       route, repair on extracted wires up to the
+                                                       highest floor of the earlier stages.
 eco            ``5_eco.odb``                           Times all four corners on extracted
                                                        parasitics, repairs what is left of setup,
                                                        hold, slew, capacitance and fanout,
@@ -209,7 +212,7 @@ checked the port timing against the budgets of the release's sign-off configurat
 Changes for release 4.1
 -----------------------
 
-Release 4.1 lays out the repaired RTL with the same stages and block folder, with one change:
+Release 4.1 lays out the repaired RTL with the same stages and block folder, with these changes:
 
 ===============  ================================================  ================================================
 Stage            Change                                            Reason
@@ -222,6 +225,16 @@ place            Global placement, first and timing-driven, sees   The repaired 
                  legalization, since the spare modules stand       over them. With the cap 486 to 587 cross in the
                  fixed in the band.                                runs of release 4.1 (508 in the signed one), and
                                                                    the route closes.
+route            After the hold repair, legalization and           The reroute leads nets round crowded gcells.
+                 incremental reroute, setup is repaired again on   On release 4.1's layout the stage read -0.929 ns
+                 the new routes, hold kept, until the slow         after it, where the setup repair had left
+                 corner's worst slack holds the global-route       +0.399 ns on its estimates, and the stage
+                 margin (0.05 ns), three rounds at most. The       margin is read there. One round reads +0.169 ns.
+                 stage's figure (``SLACK repaired``) is read
+                 after the last round.
+eco              The first round always repairs slew and           Sign-off's electrical check failed 3 pins at
+                 capacitance with the 15% electrical margin.       maximum RC that the router's nominal
+                                                                   extraction passed.
 ===============  ================================================  ================================================
 
 The view comparison of release 4.1 takes release 4.0's views as its reference, and the outline

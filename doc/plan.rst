@@ -1150,23 +1150,19 @@ configuration keeps release 4.0's ports, pins, pin order and outline as frozen. 
 new run of the same flow.
 
 * A fabric reset stops every unit that a CONFIG keeps busy, the template build in ``assembly``
-  included. Before, the build ran to its end, up to 8,400 cycles, while the next CONFIG was
-  parsed.
+  included.
 * The core units take the core reset through ``reset_sync_clocked`` (a flop that the port clears
-  and two flops behind it, so its output asserts and releases on a ``core_clk`` edge), and the parser's take and acknowledge and the formatter's
-  offer are gated by the same level as data (section Clocks, resets and modes). The units are
-  cleared at the second ``core_clk`` edge after ``core_rst_n`` falls, so a RESULT whose last
-  beat is written at or before the third edge completes. The interface specification gives the
-  edges.
+  and two flops behind it), and the parser's take and acknowledge and the formatter's offer are
+  gated by the same level as data (section Clocks, resets and modes). The interface
+  specification gives the edges.
 * The formatter counts the beats under way (FIFO fill, the write stage and the x beats whose
   read has started) and offers a beat while that count and the beat stay within the 16 words,
   so the FIFO fills and the output register holds a 17th beat.
 * The CONFIG length formula's index term is formed from a 17-bit sum into 14 bits.
 
-The repaired netlist, placed by release 4.0's flow, put parts of two lanes and the write
-registers of banks 0 and 1 in the north band, and the route over the upper factor rows did not
-close. The placement stage now caps the north band at 30% density during global placement,
-which keeps lane logic below the upper factor rows as this plan's region table intends
+The placement stage caps the north band at 30% density during global placement, which keeps
+lane logic below the upper factor rows as this plan's region table intends, and the route stage
+repairs setup again after its incremental reroute until the global-route margin holds
 (``doc/flow.rst``, section Changes for release 4.1).
 
 ``make compare-views`` takes release 4.0's views as its reference: the same pins and die, every

@@ -163,6 +163,26 @@ hold_test_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+report_corners rerouted
+
+# SETUP AFTER THE REROUTE
+# The hold buffers, legalization and the incremental reroute come after the setup repair, and
+# the reroute leads nets round the crowded gcells, so setup can read far worse than the repair
+# left it. Setup is repaired again on the new routes, hold kept, until the stage holds its own
+# margin. Each round reroutes only the nets that it changed; three rounds bound the stage.
+set setup_round 0
+while {$setup_round < 3 && [worst_slack -corner slow -max] < $setup_margin(global_route)} {
+  incr setup_round
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $global_route_target
+  free_test_inputs
+  repair_timing -hold -hold_margin $hold_margin
+  hold_test_inputs
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corners "setup round $setup_round"
+}
 report_corners repaired
 
 # The repair on extracted wires below aims at the floor of every earlier stage where it lies
