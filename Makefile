@@ -130,7 +130,7 @@ $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.stamp
 # The ECO stage times the routed database on extracted wires and repairs what is left. With
 # nothing to repair it saves the database unchanged.
 $(PNR_DIR)/5_eco.stamp: $(PNR_DIR)/5_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_route.stamp flow/eco.tcl
+	@$(PYTHON) flow/stamp.py $@ $(PNR_DIR)/5_route.stamp flow/eco.tcl $(BLOCK_DIR)/eco_sizes.tcl
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_eco.stamp
 	$(call RUN_STAGE,eco)

@@ -37,6 +37,9 @@ File                               Contents
                                    module's cells and the rule that puts a module on
                                    ``fabric_clk``.
 ``BLOCK_DIR/pdn.tcl``              The power grids and their strap widths and pitches.
+``BLOCK_DIR/eco_sizes.tcl``        Drivers that the ECO stage resizes in its first round, each
+                                   with its cell on the routed layout and its new cell. The names
+                                   are those of one layout: a next block empties the list.
 ``signoff/TOP_4_1.toml``           The release's sign-off configuration, which includes its
                                    locked limits.
 =================================  ==============================================================
@@ -121,7 +124,8 @@ route          ``5_route.odb``                         Keep-out check, SRAM inpu
                                                        holds (three at most), antennas, detailed
                                                        route, repair on extracted wires up to the
                                                        highest floor of the earlier stages.
-eco            ``5_eco.odb``                           Times all four corners on extracted
+eco            ``5_eco.odb``                           Resizes the drivers that the block lists,
+                                                       times all four corners on extracted
                                                        parasitics, repairs what is left of setup,
                                                        hold, slew, capacitance and fanout,
                                                        legalizes, routes incrementally and reports
@@ -235,6 +239,11 @@ route            After the hold repair, legalization and           The reroute l
 eco              The first round always repairs slew and           Sign-off's electrical check failed 3 pins at
                  capacitance with the 15% electrical margin.       maximum RC that the router's nominal
                                                                    extraction passed.
+eco              The first round resizes the drivers that the      Sign-off's worst setup paths pass nets of 200
+                 block lists (``eco_sizes.tcl``), and stops if a   to 730 fF through single and double strength
+                 listed cell is not on the layout with the cell    cells, which its maximum RC slows most and the
+                 named.                                            router's nominal extraction reads 0.1 to
+                                                                   0.2 ns faster, above the routed repair's aim.
 ===============  ================================================  ================================================
 
 The view comparison of release 4.1 takes release 4.0's views as its reference, and the outline

@@ -23,6 +23,11 @@ set reports $::env(PNR_DIR)/5_eco
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 source [file join [file dirname [info script]] test_mode.tcl]
 set electrical_margin 15
+# The block may list drivers to resize in the first round (the cell names of one layout)
+set eco_resize {}
+if {[file exists $::env(BLOCK_DIR)/eco_sizes.tcl]} {
+  source $::env(BLOCK_DIR)/eco_sizes.tcl
+}
 
 proc report_corners {label} {
   foreach corner $::timing_corners {
@@ -111,6 +116,23 @@ while {($round == 0 || [total_of $violations] > 0) && $round < 3} {
   # cells on paths that meet timing. New and resized cells take estimated wires until they are
   # routed, the rest keep their extracted ones.
   global_route -start_incremental
+  # The block's resizes come first, so that the repairs below time the new cells
+  if {$round == 1} {
+    foreach {name old_master master_name} $eco_resize {
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "ECO resize: no instance $name or no cell $master_name"
+      }
+      if {[[$inst getMaster] getName] ne $old_master} {
+        error "ECO resize: $name is [[$inst getMaster] getName], not $old_master, on this layout"
+      }
+      if {![$inst swapMaster $master]} {
+        error "ECO resize: $name ($old_master) does not take $master_name"
+      }
+      puts "ECO resize $name $old_master -> $master_name"
+    }
+  }
   # Counted on the router's nominal extraction, slew and capacitance can pass here and fail at
   # sign-off's maximum RC, 12% higher, so the first round always repairs them with the margin
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
