@@ -264,3 +264,81 @@ which only includes release 4.0's, and found none. The Makefile now names releas
 file for it. The global-route miss is listed in ``signoff/pending`` as ``stage_margins_4_1``.
 
 
+Run G: the global-route stage margin
+------------------------------------
+
+The stage-margin check read -0.929 ns at global route on run F's layout, under the 0.05 ns
+margin and 0.272 ns below release 4.0's listed -0.657 ns. The route stage's log of that build
+gives the cause. Its setup repair on the global routes ended at +0.399 ns on its estimates
+(205 endpoints repaired, 834 buffers removed, 3,359 inserted). The hold repairs behind it added
+997 buffers, legalization moved nothing, and the incremental reroute found 68 changed nets with
+an overflow and rerouted them with the nets around the crowded gcells. The stage's figure, read
+after that reroute, was -0.929 ns on 553 violating endpoints, the worst from
+``u_factor_bank_6.dout[41]`` to lane 3's accumulators: the setup repair's work was undone by
+the reroute, not left short.
+
+The route stage now repairs setup again on the new routes, with hold repair behind it, until
+the slow corner's worst slack holds the stage's margin, three rounds at most, and reads its
+figure after the last round (f0cb090). On the tree database of run F's build, which f0cb090
+leaves unchanged, one round repaired the 553 endpoints from -0.922 ns (1,132 buffers removed,
+745 inserted, 3,470 cells resized, 38 hold buffers), rerouted 91 nets, and the stage read:
+
+=====================================  ==================  ==================
+Figure                                 Run F               Run G
+=====================================  ==================  ==================
+Global route, slow (kit library)       -0.929 ns           +0.169 ns
+Global route, slow (sign-off library)  -0.799 ns           +0.301 ns
+Router DRC and antenna faults          0 and 0             0 and 0
+Routed, router's extraction, slow      +0.494 ns           +0.478 ns
+Fast hold, router's extraction         +0.099 ns           +0.116 ns
+=====================================  ==================  ==================
+
+The trial ran in the clone of run F's build, from the route stage on; a clean clone of f0cb090
+then built the same tree database and the same final DEF (``f0b9fe28...``). Sign-off's timing
+group on that layout (``--only timing``) read setup +0.396 ns and fast hold +0.137 ns: the drop
+from placement (+0.879 ns) is 0.483 ns, within the 0.60 ns margin but 0.003 ns more than run F's
+0.480 ns.
+
+Run H: the drivers of the configuration writes
+----------------------------------------------
+
+Sign-off's worst setup paths on run G's layout are the configuration writes into the index
+SRAM: ``cfg_data_q[44]`` to ``A_DIN[44]`` at +0.396 ns and ``cfg_addr_q[4]`` to ``A_ADDR[4]`` at
++0.412 ns. Both pass nets of 90 to 540 fF through single and double strength inverters and
+buffers (``max_length44306``, a buf_2, drives 488 fF with a 1.52 ns slew). On the router's
+nominal extraction both meet with about 0.2 ns more, above the routed repair's 0.45 ns aim, so
+no repair touched them. Sign-off times the slow corner with the extracted capacitance 12% up,
+which these weak drivers feel most.
+
+Timed in the router with sign-off's own parasitics of this layout, the slow corner read
++0.397 ns with sign-off's library, as sign-off does. A copy of the router's own extraction with
+the capacitance unit raised 12% read +0.279 ns, on another path, so the router's extraction
+scaled as sign-off scales it does not stand in for sign-off's, and the ECO stage was not made to
+time with it.
+
+The ECO stage now resizes drivers that the block lists (``flow/block_4_0/eco_sizes.tcl``) in its
+first round, before its repairs, and stops if a listed cell is not on the layout as named. The
+first list held the eight weakest drivers of the two configuration paths. On the trial (the ECO
+stage on run G's routed database, in the same clone) sign-off's timing group then read
++0.399 ns: the two paths left the top, and a read of factor bank 6 into lane 1's queue, which
+had read +0.417 ns, came first, with ``rebuffer27393`` (inv_4) driving 732 fF. The list now also
+holds the drivers of the bank 6 reads (thirteen rows: inverters to inv_4 and inv_8, buffers to
+buf_4 and buf_8). The ECO stage's first round resized them, repair_design resized six more
+cells for the electrical margin, and 27 nets were rerouted with 0 violations and 0 antenna
+faults (e07bd02):
+
+=====================================  ==================  ==================  ==================
+Figure                                 Run G               First list          Thirteen rows
+=====================================  ==================  ==================  ==================
+Sign-off setup, slow                   +0.396 ns           +0.399 ns           +0.421 ns
+Sign-off hold, fast                    +0.137 ns           +0.137 ns           +0.137 ns
+Drop from placement (+0.879 ns)        0.483 ns            0.480 ns            0.458 ns
+Router's extraction, slow setup        +0.478 ns           +0.478 ns           +0.479 ns
+=====================================  ==================  ==================  ==================
+
+The worst path on sign-off's parasitics is now lane 3's queue read ``lq_rd[2]`` to ``op_c[22]``
+(+0.421 ns), a logic path with one nand4_1 on 56 fF; the bank reads follow at +0.455 ns.
+
+With the list's ``rebuffer15141`` given as an inv_2 in a copy of the block folder, the stage
+stopped at its first resize: ``ECO resize: rebuffer15141 is sg13g2_inv_1, not sg13g2_inv_2, on
+this layout``.
