@@ -247,8 +247,9 @@ for each clock pin from the pin to the clock pins of the registers and SRAMs, to
 the pin load and the minimum period at each corner.
 
 On the signed layout of release 4.1 sign-off measures the mean clock arrival at the registers of
-the port paths as 2.85 ns (``core_clk``) and 1.15 ns (``fabric_clk``) at slow, and 1.19 and
-0.49 ns at fast, with 0.220 ns of port skew and 84 ps of clock slew at most.
+the port paths as 2.84 ns (``core_clk``) and 1.15 ns (``fabric_clk``) at slow, and 1.18 and
+0.49 ns at fast, with 0.173 ns of port skew (0.124 ns in the functional mode) and 80 ps of
+clock slew at most.
 
 The SRAMs are clocked ahead of their read registers on purpose, so the shortest insertion
 delay of ``core_clk`` lies at the SRAM clock pins. The minimum period in a view is that of the
@@ -352,10 +353,10 @@ clock gates as a packet's first beat reaches the core side of the input FIFO, a 
 ``core_clk`` cycles after ``s_axis`` takes it, and close again 8 cycles after the block has no
 more work, so the current steps up and down with each packet.
 
-On the signed layout of release 4.1 sign-off reads 77.45 mW on the workload (clock tree
-25.48 mW, leakage 0.05 mW), 65 mA at 1.2 V. The idle bench reads 6.19 mW against the 12 mW bar; release 4.0 read
-6.39 mW. The static drop is 0.98 mV (0.082%)
-at the assumed landings.
+On the signed layout of release 4.1 sign-off reads 77.07 mW on the workload (clock tree
+25.43 mW, leakage 0.05 mW), 64 mA at 1.2 V. The idle bench reads 6.17 mW against the 12 mW bar.
+The static drop is 0.978 mV (0.082%) on VDD and 0.899 mV (0.075%) on VSS at the assumed
+landings.
 
 Spare cells
 -----------

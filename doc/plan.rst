@@ -417,15 +417,17 @@ Stage margins
 
 Each flow stage must show at least its own setup margin. Setup reads about 0.6 ns worse at
 global route than after the tree on this kit, so placement and the tree each hold 0.60 ns and
-global route holds 0.05 ns. The routed, extracted slack holds 0.10 ns, since the router's
-extraction read 0.07 ns (release 2.0) and 0.09 ns (release 1.0) above sign-off's routed slack
-(run records *Release 2.0* and *Wire estimate correlation and stage margins*). The margins are
+global route holds 0.05 ns. The routed, extracted slack holds 0.45 ns on the router's
+extraction, since that read 0.37 ns above sign-off's routed slack on the 2:3 layout (0.07 to
+0.09 ns on the 3:2 one; run records *Release 4.0*, *Release 2.0* and *Wire estimate correlation
+and stage margins*). The margins are
 set in the technology set-up, which the flow generates from the installed kit at build time
 together with cell lists per stage and per-layer RC for the estimates. Routed, extracted slack may fall below each stage's
 slack by no more than that stage's margin. The route stage therefore reads the placement and
 tree slack from their logs, repairs on global routes up to the higher of their floors (slack
-less margin) plus its own 0.05 ns, and repairs on extracted wires up to the highest floor of
-all earlier stages, the repaired global-route slack less 0.05 ns included. At 7.14 ns global
+less margin) plus its own 0.05 ns, repairs hold, reroutes the changed nets and repairs setup
+again on the new routes until its own margin holds, and repairs on extracted wires up to the
+highest floor of all earlier stages, the repaired global-route slack less 0.05 ns included. At 7.14 ns global
 routes read over 1 ns worse than the tree on single lane paths, and a single net that the
 router detours (2,074 um for a 572 um span on release 2.0's first layout) can cost more than
 0.05 ns on its own.
@@ -441,13 +443,13 @@ router detours (2,074 um for a 572 um span on release 2.0's first layout) can co
 | Global route    | 0.05   | The step from routing estimates to extracted         |
 |                 |        | parasitics                                           |
 +-----------------+--------+------------------------------------------------------+
-| Detailed route  | 0.10   | The router's extraction against sign-off's           |
+| Detailed route  | 0.45   | The router's extraction against sign-off's           |
 +-----------------+--------+------------------------------------------------------+
 
-The ECO stage after routing holds no margin of its own. It times both corners on extracted
-wires and repairs only what fails there: negative setup or hold slack, hold with the test
-inputs free, and broken slew, capacitance or fanout limits. On the released layout it found
-nothing to repair (run record ECO stage).
+The ECO stage after routing holds no margin of its own. It resizes the drivers that the block
+lists, times both corners on extracted wires and repairs what fails there: negative setup or
+hold slack, hold with the test inputs free, and broken slew, capacitance or fanout limits, with
+slew and capacitance always repaired in its first round with a 15% margin.
 
 The estimates use the platform's per-layer fit for signal wires. Clock wires are estimated at
 the layer values weighted by the share of this block's routed clock wire on each layer
@@ -1167,3 +1169,7 @@ repairs setup again after its incremental reroute until the global-route margin 
 
 ``make compare-views`` takes release 4.0's views as its reference: the same pins and die, every
 arc of release 4.0 and no added arc. Release 4.0 itself is rebuilt from the tree of e1bcff7.
+
+The plan held: the repaired block meets 7.14 ns on release 4.0's floorplan with every stage
+margin held and the views unchanged in pins and arcs. The README's section on release 4.1 gives
+the sign-off figures and ``runs/release_4_1.rst`` the runs.

@@ -113,17 +113,17 @@ whakatane_ldl_4_0,timed_endpoints,132707
 whakatane_ldl_4_0,wire_length_um,1.67829e+07
 whakatane_ldl_4_1,bench_lanes,4
 whakatane_ldl_4_1,bench_step_cycles,9185
-whakatane_ldl_4_1,cell_area_um2,3.51346e+06
+whakatane_ldl_4_1,cell_area_um2,3.47319e+06
 whakatane_ldl_4_1,core_area_um2,8.29192e+06
 whakatane_ldl_4_1,die_area_um2,8.41682e+06
 whakatane_ldl_4_1,excepted_endpoints,728
 whakatane_ldl_4_1,exceptions,14
-whakatane_ldl_4_1,hold_slack_ns,0.130591
+whakatane_ldl_4_1,hold_slack_ns,0.13661
 whakatane_ldl_4_1,max_delays_ns,47.14
 whakatane_ldl_4_1,period_ns,7.14
-whakatane_ldl_4_1,power_mw,77.4475
-whakatane_ldl_4_1,setup_slack_ns,0.399446
+whakatane_ldl_4_1,power_mw,77.0684
+whakatane_ldl_4_1,setup_slack_ns,0.421087
 whakatane_ldl_4_1,step_cycle_margin,10415
 whakatane_ldl_4_1,synth_cells,145525
 whakatane_ldl_4_1,timed_endpoints,132742
-whakatane_ldl_4_1,wire_length_um,1.67433e+07
+whakatane_ldl_4_1,wire_length_um,1.6636e+07
