@@ -328,8 +328,9 @@ signoff-bench: $(RTL_FILES)
 # figures, and SIGNOFF_FLAGS=--release then compares with them (the command takes the two flags
 # only in separate runs).
 SIGNOFF_FLAGS ?=
-# A whole run at the command's default of one job a core ran out of the machine's 47 GB; six jobs
-# peak at about 42 GB
+# A whole run at the command's default of one job a core ran out of the machine's 47 GB. Six jobs
+# peaked at 46,410 MiB in release 4.1's record run, and its --release run at six jobs ran out of
+# memory in the DRC, LVS and routing checks, so --release runs with four (SIGNOFF_JOBS=4)
 SIGNOFF_JOBS ?= 6
 
 # Release 4.0's final layout is the start of the frozen check and its views the reference of the

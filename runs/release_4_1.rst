@@ -342,3 +342,84 @@ The worst path on sign-off's parasitics is now lane 3's queue read ``lq_rd[2]`` 
 With the list's ``rebuffer15141`` given as an inv_2 in a copy of the block folder, the stage
 stopped at its first resize: ``ECO resize: rebuffer15141 is sg13g2_inv_1, not sg13g2_inv_2, on
 this layout``.
+
+Run I: the record run of ebbf39e
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of ebbf39e with an empty build
+folder and the machine to itself. It built release 4.1 and, beside it, release 4.0 from its tree
+(final DEF ``5df2c30e...`` matched), then ran the sign-off command and the project's checks. The
+tree database and the final DEF (``ebc071a4...``) were those of runs G and H. The route stage
+read +0.169 ns at global route after one setup round; the ECO stage resized the thirteen listed
+drivers and six more, rerouted 27 nets with 0 violations and 0 antenna faults, and read
++0.479 ns setup and +0.106 ns fast hold on the router's extraction::
+
+   PASS  frozen       4 of 4 items passed, 1010 s
+   PASS  power        4 of 4 items passed, 1694 s
+   PASS  lvs          11 of 11 items passed, 2756 s
+   PASS  drc          3 of 3 items passed, 3328 s
+   PASS  ir           2 of 2 items passed, 3578 s
+   PASS  mutants      2 of 2 items passed, 4244 s
+   PASS  rtl          7 of 7 items passed, 4547 s
+   figures: bench_step_cycles=9185 bench_lanes=4 synth_cells=1.4552e+05 die_area_um2=8.4168e+06 core_area_um2=8.2919e+06 cell_area_um2=3.4732e+06 wire_length_um=1.6636e+07 power_mw=77.068 period_ns=7.14 setup_slack_ns=0.42109 hold_slack_ns=0.13661 timed_endpoints=1.3274e+05 exceptions=14 excepted_endpoints=728 max_delays_ns=47.14 step_cycle_margin=10415
+   SIGNOFF PASS whakatane_ldl_4_1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Lock is not applicable in a clone outside the project's folder, which holds no copy of the
+locked files' source; the working tree passed ``signoff lock`` at ebbf39e.
+
+=====================================  ==================  ==================
+Figure (sign-off)                      Run F (c007031)     Run I (ebbf39e)
+=====================================  ==================  ==================
+Setup at 7.14 ns, slow                 +0.399 ns           +0.421 ns
+Hold, fast and slow                    +0.131 / +0.376 ns  +0.137 / +0.365 ns
+Shift setup and hold                   +22.27 / +0.131 ns  +22.68 / +0.137 ns
+Workload power (clock tree)            77.45 (25.48) mW    77.07 (25.43) mW
+Energy of a workload                   24,062 nJ           23,944 nJ
+IR drop, VDD                           0.98 mV, 0.082%     0.978 mV, 0.082%
+Port skew, clock slew                  0.220 ns, 84 ps     0.173 ns, 80 ps
+Mutants, control mutants               26 of 30, 14 of 20  26 of 30, 14 of 20
+Lines, branches                        98.41%, 97.31%      98.41%, 97.31%
+Cells synthesized, placed              145,525, 197,400    145,525, 197,400
+Step                                   9,185 cycles        9,185 cycles
+Idle power (project's bench)           6.192 mW            6.173 mW
+=====================================  ==================  ==================
+
+The project's checks then ran in the same make call, and all passed:
+
+===========================  ====================================================================
+Check                        Result
+===========================  ====================================================================
+Floorplan and scan           32 of 32 pass, 429 spare flops off the 16 chains
+Layout                       pass (0 unlisted misses)
+Four-state                   pass, 348 samples
+Scan shift                   all 16 chains pass
+Correlation                  pass, 3.65% average error on 2,000 paths (limit 5%)
+Stage margins                pass: placement +0.879, tree +0.785, global route +0.169 and
+                             detailed route +0.478 ns on the router's extraction, all held;
+                             routed +0.479 ns on the router's extraction and +0.413 ns on
+                             sign-off's parasitics, judged on +0.413 ns: drops 0.466, 0.372,
+                             -0.244 and 0.065 ns, all within their margins
+Library revisions            8 of 8 sessions pass; func slow setup +0.421 ns (0.1.3) and
+                             +0.283 ns (0.1.4), fast hold +0.137 and +0.113 ns
+Hand-off views               written and read back
+View comparison with 4.0     pass: the same pins and shapes, the same set of arcs in all four
+                             views, port timing within budget
+Idle power                   6.173 mW (bar 12 mW), clock tree 73.1% of it
+Spare spacing                14 of 14 types within 300 um of every logic cell
+===========================  ====================================================================
+
+The whole run took 7,197 s (120.0 min) and exited 0, with at most 46,410 MiB in use (memory in
+use on the whole machine, sampled every 30 s). The record wrote 16 figures to
+``runs/signoff.csv`` (rows ``whakatane_ldl_4_1``), in place of run F's.
+
+``signoff run signoff/whakatane_ldl_4_1.toml --release -j 6 --out
+build/signoff_release/whakatane_ldl`` then ran on that build with the machine to itself. After
+2,407 s the kernel stopped it for lack of memory (48,062 MiB in use at the last sample), with
+21 checks passed and none failed; the DRC, LVS, routing, IR, mutation and RTL checks were
+running. The same command at four jobs was started after CI (below).
+
+CI of ebbf39e in a clean clone with an empty HOME, with the machine to itself between the record
+run and the second ``--release`` run, passed in 1,994 s (33.2 min), over the 30-minute aim. Its
+sign-off parts ended SIGNOFF PARTIAL as meant (``--only``), the bench passed at ``LANES`` 4, 8 and
+9, and the layout reached GDS with the floorplan, layout, equivalence, hand-off, scan shift and
+spare spacing checks.

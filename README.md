@@ -9,15 +9,15 @@ arithmetic runs on `core_clk` (140 MHz from release 3.0, 127.5 MHz before). It i
 on IHP SG13G2 with four update lanes and 14 SRAMs. The current release is 4.1: release 4.0, the
 block for the next chip (release 3.2's function on a 2:3 outline of 2,368.80 x 3,553.20 um with
 every port on the west edge and the keep-out at the southeast corner), with four repairs of its
-function. A fabric reset now stops a CONFIG's template build, a core reset reaches the link
+function: a fabric reset stops a CONFIG's template build, a core reset reaches the link
 registers' inputs only at a `core_clk` edge, the output FIFO fills all 16 words, and the
-CONFIG length formula no longer wraps.
+CONFIG length formula holds over the whole range of I.
 
 ![Release 4.1 placed](doc/layout.png) ![Release 4.1 final](doc/layout_final.png)
 
 The pictures are release 4.1's placed design before the clock tree and its final layout
-(the record run's build: placed from a clean checkout of d21030f, final after c007031's ECO stage): SRAMs in blue, the southeast keep-out in
-dark blue, the 143 spare modules among the cells, every pin on the west edge. The north band
+(the record run's build, from a clean checkout of ebbf39e): SRAMs in blue, the southeast
+keep-out in dark blue, the 143 spare modules among the cells, every pin on the west edge. The north band
 between the two top macro rows holds little beyond `assembly` and `config_store`, which the
 placement's density cap there intends. Releases 1.0 to 3.2 had the 3:2 outline with the pins on
 the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows release 3.1).
@@ -26,7 +26,7 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 4.1 | mainline (`make gds`), signed at c007031 | new layout of the repaired RTL by release 4.0's flow with a density cap over the north band at placement and an electrical margin in the ECO stage; release 4.0's outline, pins, pin order and straps (frozen check); final DEF c4f0a6d4... | **SIGNOFF PASS** with `--record` (29 checks, `make signoff` in a clone whose stages up to routing were built from a clean checkout of d21030f); `--release` not run | setup +0.399 ns at 7.14 ns, hold +0.376/+0.131 ns, 77.45 mW at 140 MHz (clock 25.48 mW), 24,062 nJ a workload, IR 0.082%, mutants 26 of 30 (14 of 20 control), step 9,185 cycles |
+| 4.1 | mainline (`make gds`), signed at ebbf39e | new layout of the repaired RTL by release 4.0's flow with a density cap over the north band at placement, setup rounds after the global-route reroute, and an electrical margin and thirteen driver resizes in the ECO stage; release 4.0's outline, pins, pin order and straps (frozen check); final DEF ebc071a4... | **SIGNOFF PASS** with `--record` (29 checks, `make signoff` in a clean clone, every project check passed); `--release`: the run at six jobs ran out of memory after 21 checks had passed; the run at four jobs had not ended when this was written | setup +0.421 ns at 7.14 ns, hold +0.365/+0.137 ns, 77.07 mW at 140 MHz (clock 25.43 mW), idle 6.17 mW, 23,944 nJ a workload, IR 0.082%, mutants 26 of 30 (14 of 20 control), step 9,185 cycles |
 | 4.0 | tree of e1bcff7 (`make release-4.0`), signed at 9d5969c | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design, their flops behind clock gates; final DEF 5df2c30e... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss the stage margins (pending) | setup +0.147 ns at 7.14 ns, hold +0.354/+0.136 ns, 79.23 mW at 140 MHz, idle 6.39 mW (bar 12 mW), 24,615 nJ a workload, IR 0.094%, mutants 26 of 30 |
 | 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
@@ -38,8 +38,8 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 ### Sources of each release
 
 The mainline's sources are those of release 4.1: release 4.0's RTL, specification and bench with
-the four function repairs and their tests, and release 4.0's layout flow with one placement
-change, which `make gds` runs into `build/pnr`. Release 4.0 is rebuilt from the whole tree of
+the four function repairs and their tests, and release 4.0's layout flow with changes to the
+placement, route and ECO stages, which `make gds` runs into `build/pnr`. Release 4.0 is rebuilt from the whole tree of
 e1bcff7, the last commit before the repairs: `make release-4.0` writes that tree into
 `build/release_4_0`, runs its `make gds` and checks the final DEF byte for byte (5df2c30e...,
 matched in 12 minutes on 2026-12-26); `make release-4.0-signoff` runs that tree's `make signoff`,
@@ -64,63 +64,58 @@ sign-off and own checks in that tree. Their configurations (`signoff/whakatane_l
 
 ### Release 4.1
 
-Release 4.1 repairs four faults of release 4.0's function and is laid out anew by the same flow
-on the same outline, pins, pin order and straps (`signoff/whakatane_ldl_4_1.toml`, whose
-`[frozen]` table keeps release 4.0's ports, pins, pin order and outline). The plan's section on
-release 4.1 describes the repairs, `runs/release_4_1.rst` records the runs, and the design
-review's table for release 4.1 gives the failing cases.
+Release 4.1 repairs four faults of release 4.0's function and is laid out anew by release 4.0's
+flow with three stage changes, on the same outline, pins, pin order and straps
+(`signoff/whakatane_ldl_4_1.toml`, whose `[frozen]` table keeps release 4.0's ports, pins, pin
+order and outline). The interface specification gives the behaviour, the plan's section on
+release 4.1 the design, the design review's table for release 4.1 the failing cases and
+`runs/release_4_1.rst` the runs.
 
-- A fabric reset stops every unit that a CONFIG keeps busy, the template build included:
-  `status_busy` is 0 from the fifth `core_clk` edge after `fabric_rst_n` falls and the dropped
-  CONFIG leaves the block unconfigured (interface specification, Fabric reset alone).
-- The core units take the core reset through `reset_sync_clocked`, whose output asserts and
-  releases on a `core_clk` edge, and the parser's take and acknowledge and the formatter's offer
-  are gated by the same level as data, so the link registers, which only the fabric reset
-  clears, never see a unit's output change between edges. The status outputs and the core-ready
-  flag still clear at once. A RESULT whose last beat is written at or before the third
-  `core_clk` edge after `core_rst_n` falls now completes (specification, Resets and Core reset
-  alone).
-- The output FIFO fills its 16 words and the output register holds a 17th beat, so a RESULT of
-  up to 17 beats (n up to 28) and 17 one-beat replies are written with the host reading nothing.
-- The CONFIG length formula no longer wraps for I from 65,529 to 65,535.
+- Function: a fabric reset stops every unit that a CONFIG keeps busy, the template build
+  included (specification, Fabric reset alone). The core units take the core reset through
+  `reset_sync_clocked`, and the parser's take and acknowledge and the formatter's offer are
+  gated by its output as data, so the link registers, which only the fabric reset clears, see a
+  core reset at a `core_clk` edge (specification, Resets and Core reset alone). The output FIFO
+  fills its 16 words and the output register holds a 17th beat. The CONFIG length formula holds
+  for every I up to 65,535.
 - Tests: `+test=fabric_reset_config`, `+test=output_fifo` and `+test=config_length` (an extra
-  bench of the sign-off configuration, and `tests/unit/run_top_runs.sh` in `make
-  unit-benches`), and the reset-crossing bench (`tests/unit/run_reset_crossing.sh`, two copies of
-  the block with the core reset one cycle apart, 246 trials). Each failed on release 4.0's RTL and
-  passes on 4.1's. `reset_core`'s whole/cut boundary follows the specification's new one, and
-  the reset sweeps time the reset from the read the bench grants.
-- Layout: the repaired netlist, placed by release 4.0's flow, put parts of two lanes in the north
-  band, and the route over the upper factor rows stopped at 1,708 violations. Global placement
-  now sees a 30% density cap over the north band (`doc/flow.rst`, Changes for release 4.1):
-  508 nets cross the upper factor rows and 845 the lower (4.0: 653 and 700), placement setup
-  +0.879 ns, and the route closes with 0 violations and 0 antenna faults.
-- Sign-off: `make signoff SIGNOFF_FLAGS=--record` of c007031 gave **SIGNOFF PASS** with 29
-  checks (lock, rebuilt, levels, faults and record not applicable): setup +0.399 ns at 7.14 ns
-  and hold +0.131 ns at fast (+0.376 ns at slow), shift +22.27/+0.131 ns, 77.45 mW on the
-  workload (clock tree 25.48 mW), 24,062 nJ a workload, IR drop 0.98 mV (0.082%), electrical 19
-  of 19, frozen 4 of 4 against release 4.0's final layout, mutants 26 of 30 and 14 of 20, 98.4%
-  of lines and 97.3% of branches, 145,525 cells synthesized and 197,400 placed, die
-  8,416,820 um2. It ran in the clone of d21030f's clean-checkout build, whose stages up to
-  routing are unchanged at c007031: the ECO stage, the final stage, the GDS and the sign-off
-  were redone there (the sign-off command 5,364 s). Release 4.0 was rebuilt from its tree in the
-  same clone (final DEF 5df2c30e... matched). The whole sign-off of d21030f had failed in
-  electrical alone, 3 pins at maximum RC (`runs/release_4_1.rst`, run E), which the ECO stage
-  now repairs. Of the project's checks on that build, floorplan and scan (32 of 32), layout and
-  four-state passed, and the stage margins held at placement (+0.879 ns) and on the routed
-  layout (+0.399 ns on sign-off's parasitics, a drop of 0.480 ns against 0.60) but missed at
-  global route (-0.929 ns against 0.05; pending). Correlation (2.38% on 2,000 paths), scan
-  shift of all 16 chains, spare spacing (14 of 14), idle power (6.192 mW against 12) and the
-  view comparison with release 4.0 (the same pins and shapes, the same set of arcs in all four
-  views, port timing within budget) passed; the view comparison first stopped because it read
-  the port budgets only from release 4.1's limits file, which includes 4.0's, and passed once
-  the Makefile named 4.0's file. The cell library revision check (`make library-revision`) was still
-  running when this was written, and its result is not recorded for release 4.1.
+  bench of the sign-off configuration, which `tests/unit/run_top_runs.sh` runs with its verdicts
+  in `make unit-benches`), and the reset-crossing bench (`tests/unit/run_reset_crossing.sh`, two
+  copies of the block with the core reset one cycle apart, 246 trials). Each fails on release
+  4.0's RTL and passes on 4.1's.
+- Layout (`doc/flow.rst`, Changes for release 4.1): global placement sees a 30% density cap over
+  the north band, so 508 nets cross the upper factor rows and 845 the lower (4.0: 653 and 700),
+  at +0.879 ns placement setup. The route stage repairs setup again after its hold repair and
+  incremental reroute until the global-route margin holds (+0.169 ns after one round). The ECO
+  stage's first round repairs slew and capacitance with a 15% margin and resizes the thirteen
+  drivers that the block lists (`flow/block_4_0/eco_sizes.tcl`), the weakest on sign-off's worst
+  paths. The route closes with 0 violations and 0 antenna faults; final DEF ebc071a4....
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of ebbf39e built release 4.1
+  and, beside it, release 4.0 from its tree (final DEF 5df2c30e... matched), and gave
+  **SIGNOFF PASS** with 29 checks (lock, rebuilt, levels, faults and record not applicable):
+  setup +0.421 ns at 7.14 ns, hold +0.137 ns at fast and +0.365 ns at slow, shift
+  +22.68/+0.137 ns, 77.07 mW on the workload (clock tree 25.43 mW), 23,944 nJ a workload, IR drop
+  0.978 mV (0.082%), electrical 19 of 19, frozen 4 of 4 against release 4.0's final layout,
+  mutants 26 of 30 and 14 of 20, 98.41% of lines and 97.31% of branches, 145,525 cells
+  synthesized and 197,400 placed, die 8,416,820 um2. The command took 4,547 s.
+- The project's checks in that run all passed: floorplan and scan (32 of 32), layout, four-state
+  (348 samples), scan shift of all 16 chains, correlation (3.65% on 2,000 paths, limit 5%), stage
+  margins (placement +0.879, tree +0.785, global route +0.169 and detailed route +0.478 ns on
+  the router's extraction, all held; routed +0.413 ns on sign-off's parasitics, a drop of 0.466 ns
+  from placement against 0.60), both cell library revisions (8 of 8; the kit's 0.1.4 reads setup
+  +0.283 ns and fast hold +0.113 ns), the hand-off views and their read-back, the view comparison
+  with release 4.0 (the same pins and shapes, the same set of arcs in all four views, port
+  timing within budget), idle power (6.173 mW against 12) and spare spacing (14 of 14). The whole
+  `make signoff` took 7,197 s with at most 46,410 MiB of memory in use, and exited 0.
+- `signoff run signoff/whakatane_ldl_4_1.toml --release` on that build: at six jobs the kernel
+  stopped the run for lack of memory after 2,407 s, with 21 checks passed and none failed (the
+  DRC, LVS and routing checks were running). A run at four jobs followed CI; its verdict is not
+  recorded here yet.
+- CI of ebbf39e in a clean clone with an empty HOME, alone on the machine: PASS in 1,994 s
+  (33.2 min), over the 30-minute aim.
 
-Open for release 4.1: the global-route stage margin (`stage_margins_4_1` in `signoff/pending`,
-with its cause); `--release` was not run; the sign-off ran on an incremental build (stages up to
-routing from the clean checkout of d21030f, unchanged at c007031); the placement stage did not
-build the fabric reset's tree on this layout (Known weaknesses). Release 1.0's mutation row
-stays (`tool:`).
+Open for release 4.1: the `--release` verdict; the placement stage did not build the fabric reset's tree on this layout
+(Known weaknesses). Release 1.0's mutation row stays (`tool:`).
 
 ### Release 4.0
 
@@ -178,8 +173,9 @@ placement's +0.869 ns, a drop of 0.722 ns against 0.60; global route at -0.657 n
 0.05 ns margin), in `signoff/pending` with the cause (the global-route figure is read after
 that stage's hold repairs, legalization and incremental reroute, which follow its setup repair;
 a trial with one setup round after the reroute read -0.068 ns at global route and +0.234 ns at
-sign-off, a drop of 0.635 ns, still short of both; run I in the run record, not in the flow);
-release 1.0's mutation row stays
+sign-off, a drop of 0.635 ns, still short of both; run I in the run record, not in release
+4.0's flow; release 4.1's route stage repairs setup so after its reroute); release 1.0's
+mutation row stays
 (`tool:`, tried again with sign-off 1.6d in this release with the same result).
 
 ### Release 3.2
@@ -392,8 +388,8 @@ release 2.0 figures from its recorded sign-off and the project's checks on the l
 3318fd5 and the project's checks on that build (`runs/release_3_1.rst`), and release 3.2 figures
 from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 3f14ddc) and the project's checks of that run (`runs/release_3_2.rst`), and release 4.0 figures from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a
 clean clone of 9d5969c) and the project's checks of that run (`runs/release_4_0.rst`), and release
-4.1 figures from its recorded sign-off of c007031 (run F) and the project's checks on that build
-(`runs/release_4_1.rst`), unless the run column says otherwise. Releases 3.0 to 4.1 run
+4.1 figures from its recorded sign-off (`make signoff SIGNOFF_FLAGS=--record` in a clean clone
+of ebbf39e, run I) and the project's checks of that run (`runs/release_4_1.rst`), unless the run column says otherwise. Releases 3.0 to 4.1 run
 `core_clk` at 7.14 ns.
 
 | Target (specification) | Required | Release 1.0 | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 4.0 | Release 4.1 | Run |
@@ -401,20 +397,20 @@ clean clone of 9d5969c) and the project's checks of that run (`runs/release_4_0.
 | Step latency, reference problem | 6,400 + 52,800 / LANES = 19,600 cycles at 4 lanes | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | 9,185 cycles | sign-off bench, `test=workload` |
 | Bench and coverage | every run passes, 90% lines and branches | 12 of 12 runs, 97.8% lines, 96.5% branches | 12 of 12 runs, 97.9% lines, 96.7% branches | 12 of 12 runs, 98.1% lines, 96.8% branches | 12 of 12 runs, pass | 12 of 12 runs, 98.2% lines, 96.9% branches | 12 of 12 runs with the level checks, 98.18% lines, 96.91% branches | 12 of 12 runs, 98.18% lines, 96.91% branches | 12 of 12 runs and the 3 of the extra bench, 98.41% lines, 97.31% branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 control | 26 of 30, 18 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control | 26 of 30, 15 of 20 control; 7 of 7 hand mutants of the changed line | 26 of 30, 15 of 20 control | 26 of 30, 14 of 20 control | sign-off |
-| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.147 ns at 7.14 ns; +0.056 ns with the kit library 0.1.4 | +0.399 ns at 7.14 ns | sign-off |
-| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.354 ns slow, +0.136 ns fast (0.1.4: +0.108 ns) | +0.376 ns slow, +0.131 ns fast | sign-off |
-| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +22.97 ns, +0.136 ns | +22.27 ns, +0.131 ns | sign-off |
-| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.250 ns; views compared with 3.2, 4 `scan_en` arcs added | pass; port skew 0.220 ns; electrical 19 of 19 after the ECO stage's margin round | sign-off |
+| Core clock 7.84 ns at slow with OCV and 0.24 ns uncertainty | setup >= 0 | +0.693 ns extracted | +0.693 ns extracted | +0.387 ns extracted | +0.026 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.339 ns at 7.14 ns | +0.147 ns at 7.14 ns; +0.056 ns with the kit library 0.1.4 | +0.421 ns at 7.14 ns; +0.283 ns with the kit library 0.1.4 | sign-off |
+| Hold at every corner, 50 ps uncertainty | hold >= 0 | +0.366 ns slow, +0.120 ns fast | +0.366 ns slow, +0.120 ns fast | +0.345 ns slow, +0.109 ns fast | +0.396 ns slow, +0.115 ns fast | +0.401 ns slow, +0.117 ns fast | +0.401 ns slow, +0.117 ns fast | +0.354 ns slow, +0.136 ns fast (0.1.4: +0.108 ns) | +0.365 ns slow, +0.137 ns fast (0.1.4: +0.113 ns) | sign-off |
+| Shift mode at 25 MHz | setup and hold >= 0 | +21.92 ns setup (slow), +0.128 ns hold (fast) | +21.90 ns, +0.125 ns | +23.05 ns, +0.104 ns | +23.19 ns, +0.115 ns | +23.18 ns, +0.117 ns | +23.18 ns, +0.117 ns | +22.97 ns, +0.136 ns | +22.68 ns, +0.137 ns | sign-off |
+| Port budgets, clocks, electrical, crossings, equivalence | sign-off | pass | pass | pass | pass | pass | pass; status ports re-timed, `status_step_done` +1.81 ns (router) | pass; port skew 0.250 ns; views compared with 3.2, 4 `scan_en` arcs added | pass; port skew 0.173 ns; electrical 19 of 19; views compared with 4.0, the same arcs | sign-off |
 | DRC (main rules), LVS, antenna, routing, grid | sign-off | pass; density left to the chip, extra DRC rules not run as at a release of this size | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same | sign-off |
 | 3:2 outline at 62% utilization, fixed at RTL freeze | 8,345,400 um2 at most | 3,538.08 x 2,358.72 um (8,345,340 um2), 62.4% before the tree | the same outline | the same outline, 62.1% before the tree | the same outline, 62.4% before the tree | the same outline, 62.94% with the ECO's cells | the same outline, 62.94% (no cell added) | 2:3 outline of the next chip: 2,368.80 x 3,553.20 um (8,416,800 um2, slot 8,784,600), 62.6% at the trial placement | release 4.0's outline, 62.59% at placement | sign-off goal, `check_floorplan.py` |
 | ECO on the signed layout | ports, pins, outline and placement kept; cells added at most 72 | | kept; 42 added, 0 moved, removed or resized; 199 nets rerouted | new layout; ports, pins, pin order and outline kept against 1.0 | new layout; ports, pins, pin order and outline kept against 2.0 | ECO on 3.0: ports, pins, pin order, outline, placement, logic and clock tree kept; 2,378 added, 0 moved, removed or resized; 1,869 nets rerouted | metal-only ECO on 3.1: ports, pins, pin order, outline, placement, base layers, clock tree and logic (but the status register) kept; 0 added, moved, removed or resized; 15 nets rerouted (goal 24) | new layout; ports kept against 3.2 (names and directions, on the west edge) | new layout; ports, pins, pin order and outline kept against 4.0 (4 of 4) | sign-off frozen and goals |
 | Keep-out, pins on their edge, layers, 16 scan chains | own checks | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 25 of 25 pass, 16 of 16 chains shift | 27 of 27 pass with 321 spare flops off the chains, 16 of 16 chains shift | 27 of 27 pass, 16 of 16 chains shift | 32 of 32 pass (west edge, southeast keep-out, 2:3), 429 spare flops off the chains, 16 of 16 chains shift | 32 of 32 pass, 429 spare flops off the chains; scan shift 16 of 16 | `check_floorplan.py`, `scan_shift.py` |
 | No unknown control output after reset | own check | pass | pass | pass | pass | pass | pass (copy's RTL) | pass | pass | `four_state.sh` |
-| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.094% (1.124 mV) | 0.082% (0.98 mV) | sign-off |
-| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 4.13% | 2.38% | `make correlation` |
-| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.147 ns, drop 0.722 against 0.60; global route -0.657 ns), held on the router's (routed +0.474 ns) but for global route; pending | held at placement (+0.879 ns) and routed (+0.399 ns sign-off, +0.494 ns router; drop 0.480 against 0.60); missed at global route (-0.929 ns); pending | `make correlation` |
+| Static IR drop per rail | 3% (1% block share) | 0.068% VDD, 0.065% VSS, fed at the landings of the assumed chip grid | 0.068% VDD, 0.065% VSS | 0.059% VDD, 0.083% VSS | 0.070% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.071% VDD, 0.068% VSS | 0.094% (1.124 mV) | 0.082% (0.978 mV) | sign-off |
+| Estimate within 5% of extraction (2,000 paths) | 5% | 3.03% | 3.01% | 1.81% | 1.74% | 1.85% | 1.85% | 4.13% | 3.65% | `make correlation` |
+| Stage margins held, routed slack within them of placement | declared margins | all held (placement +0.861, tree +0.860, global route +0.743, routed +0.787 ns) | the release's stages, routed +0.787 ns after the ECO | all held (placement +0.897, tree +0.779, global route +0.468, routed +0.457 ns) | held on the router's extraction (routed +0.296 ns); missed on sign-off's (+0.026 ns, drop 0.786 against 0.60) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | all held on both extractions (routed +0.477 ns router, +0.339 ns sign-off; drop from placement 0.473 ns) | missed on sign-off's extraction (routed +0.147 ns, drop 0.722 against 0.60; global route -0.657 ns), held on the router's (routed +0.474 ns) but for global route; pending | all held (placement +0.879, tree +0.785, global route +0.169, routed +0.479 ns router and +0.413 ns on sign-off's parasitics; drop from placement 0.466 ns) | `make correlation` |
 | Cells | about 105,000 planned, 210,000 ceiling | 148,526 synthesized at 4 lanes, 188,950 placed | 148,975 synthesized, 188,992 placed | 144,495 synthesized, 182,909 placed | 145,474 synthesized, 185,171 placed | 145,474 synthesized, 187,870 placed (2,699 added by the ECO) | 145,747 synthesized (the copy), 187,870 placed (no cell added) | 145,747 synthesized, 196,096 placed | 145,525 synthesized, 197,400 placed | sign-off |
-| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 79.23 mW at 140 MHz (clock 27.55 mW); 24,615 nJ a workload; idle 6.39 mW (bar 12 mW) | 77.45 mW at 140 MHz (clock 25.48 mW); 24,062 nJ a workload; idle 6.19 mW (bar 12 mW) | sign-off, `make idle-power` |
+| Power on the workload | 90 mW at most for release 2.0 | 119.0 mW at the typical corner (clock tree 34.6 mW) | 119.1 mW (clock tree 34.6 mW) | 67.06 mW (clock 21.53 mW); 22,806 nJ a workload; idle 4.99 mW by the project's bench (bar 12 mW) | 74.61 mW at 140 MHz; idle 6.03 mW | 75.54 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 75.55 mW at 140 MHz, leakage 0.049 mW; 23,471 nJ a workload; idle 6.14 mW | 79.23 mW at 140 MHz (clock 27.55 mW); 24,615 nJ a workload; idle 6.39 mW (bar 12 mW) | 77.07 mW at 140 MHz (clock 25.43 mW); 23,944 nJ a workload; idle 6.17 mW (bar 12 mW) | sign-off, `make idle-power` |
 
 `LANES` is 4: eight lanes synthesized to 196,523 cells, and four is the accepted value nearest
 the planned size (plan, introduction). Records of each deciding run are in `runs/`, and
@@ -433,10 +429,11 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   sign-off checks `lock,design,bench,mutants,coverage` (four jobs); and the model tests, the unit
   benches (with the reset-crossing bench and the runs of the extra bench), the four-state check, the bench at `LANES` 8 and 9 and `lock,design,bench`. The
   rebuilds of releases 3.0 to 4.0, the whole sign-off, correlation, the library revisions, the
-  view comparison and idle power run only at a release (`make signoff`). `.ci/run` first checks for 8 GB free under `build/` (`CI_MIN_FREE_GB`), since a full disk once stopped a CI run midway. CI of commit 52f7988 in a clean clone, with an empty HOME, passed in 1,440 s (24.0 min), while the project's checks of the record run and the start of `--release` ran beside it; alone, CI of 0159076 took 1,136 s. CI of d21030f (release 4.1's RTL and tests) in a clean clone
-  passed in 2,113 s (35.2 min), over the 30-minute aim, beside the record run's build and the start
-  of its sign-off; the reset-crossing bench and the extra bench's runs each build the whole block
-  in the simulator.
+  view comparison and idle power run only at a release (`make signoff`). `.ci/run` first checks
+  for 8 GB free under `build/` (`CI_MIN_FREE_GB`). CI of ebbf39e in a clean clone, with an empty
+  HOME and the machine to itself, passed in 1,994 s (33.2 min), over the 30-minute aim. The
+  reset-crossing bench
+  and the extra bench's runs each build the whole block in the simulator.
 - `make release-4.0`, `release-3.0`, `release-3.1`, `release-3.2`, `release-2.0`, `release-1.0`
   and `release-1.1` rebuild the earlier releases and check their final DEFs byte for byte. The
   metal-only and antenna trials of releases 3.1 and 3.2 run in the tree of ae6f41d (`make -C
@@ -449,10 +446,11 @@ the planned size (plan, introduction). Records of each deciding run are in `runs
   scan shift, correlation and stage margins, cell library revisions, hand-off views, view
   comparison with release 4.0, idle power and spare spacing. `SIGNOFF_FLAGS` passes `--record`
   or `--release`, which the command takes only in separate runs, and `SIGNOFF_JOBS` (6) the job
-  count. `make signoff SIGNOFF_FLAGS=--record` ran as a whole in a clean clone of 9d5969c: 7,835 s (130.6 min) from an empty build folder through both builds, the whole sign-off (SIGNOFF PASS, 30 checks) and the project's checks, with at most 45,105 MiB of the machine's memory in use. The target failed on the stage-margin miss above. For release 4.1 the command
-  ran with `--record` in the clone built from a clean checkout of d21030f, after c007031 changed
-  only the ECO stage (5,364 s for the command), and the project's checks ran after it in that
-  clone as separate make calls.
+  count. `make signoff SIGNOFF_FLAGS=--record` of ebbf39e ran as a whole in a clean clone:
+  7,197 s (120.0 min) from an empty build folder through both builds, the whole sign-off
+  (SIGNOFF PASS, 29 checks, 4,547 s) and the project's checks, all of which passed, with at most
+  46,410 MiB of the machine's memory in use. Nothing else may run beside it, and `--release`
+  at six jobs ran out of memory (`SIGNOFF_JOBS=4` for it).
 - The earlier releases' sign-offs are targets of their own, each with the date of its last whole
   run: `make release-4.0-signoff` (2026-12-25, as `make signoff` of 9d5969c),
   `make release-3.2-signoff` (2026-12-24), `release-3.1-signoff` (2026-12-24),
@@ -646,7 +644,15 @@ Each entry names the release on which it was measured or seen.
   `u_fabric_reset_sync.stages[1]` and its mux, so the fabric reset's 105 loads kept design
   repair's buffers instead of a tree by location; sign-off's recovery and slew checks pass. The
   stage was not changed in this release.
-- Release 4.1: the ECO stage's first round now always repairs slew and capacitance with a 15%
-  margin; on the signed layout it added 12 buffers and rerouted 358 nets, which took 0.196 ns of
-  setup on the router's extraction (+0.690 to +0.494 ns).
+- Release 4.1: the ECO stage's list of drivers to resize (`flow/block_4_0/eco_sizes.tcl`) names
+  cells of this one layout, taken from two sign-off timing runs, not from a search of every path
+  under a bound. A change ahead of the ECO stage that renames or resizes them stops the stage
+  until the list is made again. The flow has no stand-in for sign-off's maximum-RC slow corner:
+  the router's extraction with the capacitance raised 12% read +0.279 ns where sign-off reads
+  +0.397 ns on the same layout, on another path (`runs/release_4_1.rst`, run H), so weak drivers
+  on long nets are found in sign-off's reports.
+- Release 4.1: the route stage's setup rounds after the global-route reroute are bounded at
+  three; one served on this layout. Each round's own reroute moves nets round crowded gcells
+  again, so a layout with more crowding could end the rounds under the margin, which the
+  stage-margin check then shows.
 - No locked limit was found to misstate the requirements.
