@@ -416,7 +416,18 @@ use on the whole machine, sampled every 30 s). The record wrote 16 figures to
 build/signoff_release/whakatane_ldl`` then ran on that build with the machine to itself. After
 2,407 s the kernel stopped it for lack of memory (48,062 MiB in use at the last sample), with
 21 checks passed and none failed; the DRC, LVS, routing, IR, mutation and RTL checks were
-running. The same command at four jobs was started after CI (below).
+running. The same command at four jobs, started after CI (below), passed::
+
+   PASS  lvs          11 of 11 items passed, 2824 s
+   PASS  drc          3 of 3 items passed, 3799 s
+   PASS  gatesim      24 of 24 items passed, 4905 s
+   PASS  mutants      2 of 2 items passed, 5747 s
+   PASS  rtl          7 of 7 items passed, 5776 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whakatane_ldl_4_1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+It took 5,819 s with at most 38,012 MiB in use (sampled every 10 s).
 
 CI of ebbf39e in a clean clone with an empty HOME, with the machine to itself between the record
 run and the second ``--release`` run, passed in 1,994 s (33.2 min), over the 30-minute aim. Its

@@ -26,7 +26,7 @@ the south edge (their records are in `runs/`; `runs/spares_3_1.png` shows releas
 
 | Release | Built from | Layout | Verdict | Main figures |
 |---|---|---|---|---|---|---|---|
-| 4.1 | mainline (`make gds`), signed at ebbf39e | new layout of the repaired RTL by release 4.0's flow with a density cap over the north band at placement, setup rounds after the global-route reroute, and an electrical margin and thirteen driver resizes in the ECO stage; release 4.0's outline, pins, pin order and straps (frozen check); final DEF ebc071a4... | **SIGNOFF PASS** with `--record` (29 checks, `make signoff` in a clean clone, every project check passed); `--release`: the run at six jobs ran out of memory after 21 checks had passed; the run at four jobs had not ended when this was written | setup +0.421 ns at 7.14 ns, hold +0.365/+0.137 ns, 77.07 mW at 140 MHz (clock 25.43 mW), idle 6.17 mW, 23,944 nJ a workload, IR 0.082%, mutants 26 of 30 (14 of 20 control), step 9,185 cycles |
+| 4.1 | mainline (`make gds`), signed at ebbf39e | new layout of the repaired RTL by release 4.0's flow with a density cap over the north band at placement, setup rounds after the global-route reroute, and an electrical margin and thirteen driver resizes in the ECO stage; release 4.0's outline, pins, pin order and straps (frozen check); final DEF ebc071a4... | **SIGNOFF PASS** with `--record` (29 checks, `make signoff` in a clean clone, every project check passed); `--release` at four jobs: **SIGNOFF PASS**, 30 checks, record 18 of 18 | setup +0.421 ns at 7.14 ns, hold +0.365/+0.137 ns, 77.07 mW at 140 MHz (clock 25.43 mW), idle 6.17 mW, 23,944 nJ a workload, IR 0.082%, mutants 26 of 30 (14 of 20 control), step 9,185 cycles |
 | 4.0 | tree of e1bcff7 (`make release-4.0`), signed at 9d5969c | new layout on the next chip's 2:3 outline (2,368.80 x 3,553.20 um), ports on the west edge, keep-out at the southeast, 143 spare modules placed with the design, their flops behind clock gates; final DEF 5df2c30e... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18; the project's checks miss the stage margins (pending) | setup +0.147 ns at 7.14 ns, hold +0.354/+0.136 ns, 79.23 mW at 140 MHz, idle 6.39 mW (bar 12 mW), 24,615 nJ a workload, IR 0.094%, mutants 26 of 30 |
 | 3.2 | tree of ae6f41d (`make release-3.2`): 3.1's sources with the change patch on a copy, signed at 3f14ddc | metal-only ECO on 3.1's routed database: 4 spares joined, 0 cells added, removed, moved or resized, 15 nets rerouted; final DEF df69beb3... | **SIGNOFF PASS** with `--record` (30 checks, `make signoff` in a clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.55 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30; `status_step_done` high for at least 71.4 ns measured (68.6 ns specified) |
 | 3.1 | tree of ae6f41d (`make release-3.1`), RTL of 747be51, flow of 3318fd5 | ECO on 3.0's routed database: 107 spare modules (2,693 cells) and a setup-margin fix of 6 buffers, every 3.0 cell in place; final DEF 4570ea09... | **SIGNOFF PASS** with `--record` (30 checks, clean clone); `--release`: **SIGNOFF PASS**, 31 checks, record 18 of 18 | setup +0.339 ns at 7.14 ns, hold +0.401/+0.117 ns, 75.54 mW at 140 MHz, idle 6.14 mW, 23,471 nJ a workload, IR 0.071%, mutants 26 of 30 |
@@ -109,12 +109,12 @@ release 4.1 the design, the design review's table for release 4.1 the failing ca
   `make signoff` took 7,197 s with at most 46,410 MiB of memory in use, and exited 0.
 - `signoff run signoff/whakatane_ldl_4_1.toml --release` on that build: at six jobs the kernel
   stopped the run for lack of memory after 2,407 s, with 21 checks passed and none failed (the
-  DRC, LVS and routing checks were running). A run at four jobs followed CI; its verdict is not
-  recorded here yet.
+  DRC, LVS and routing checks were running). At four jobs, after CI, it gave **SIGNOFF PASS**
+  with 30 checks and the record 18 of 18 (5,819 s, at most 38,012 MiB in use).
 - CI of ebbf39e in a clean clone with an empty HOME, alone on the machine: PASS in 1,994 s
   (33.2 min), over the 30-minute aim.
 
-Open for release 4.1: the `--release` verdict; the placement stage did not build the fabric reset's tree on this layout
+Open for release 4.1: the placement stage did not build the fabric reset's tree on this layout
 (Known weaknesses). Release 1.0's mutation row stays (`tool:`).
 
 ### Release 4.0
